@@ -15,7 +15,7 @@ STAGE_LIBS := flow/lib/views.tcl flow/lib/corners.tcl flow/lib/clocks.tcl flow/l
 # ----------------------------------------------------------------------
 
 cts: place
-	$(STAGE) cts --inputs $(BUILD)/3_place.odb $(SDC) flow/cts.tcl flow/gauze_pdc/clock.tcl $(SETUP) $(STAGE_LIBS) \
+	$(STAGE) cts --inputs $(BUILD)/3_place.odb $(SDC) flow/cts.tcl flow/gauze_pdc/clock.tcl flow/gauze_pdc/enable_tree.tcl $(SETUP) $(STAGE_LIBS) \
 	    --outputs $(BUILD)/4_cts.odb -- \
 	    $(OPENROAD) -log $(BUILD)/4_cts.log flow/cts.tcl
 

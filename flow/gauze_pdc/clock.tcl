@@ -211,6 +211,7 @@ proc build_leaves {clock} {
 
 set pixel_leaves   [build_leaves clk_pix]
 set control_leaves [build_leaves clk_ctl]
+source flow/gauze_pdc/enable_tree.tcl
 detailed_placement
 
 # The enable nets now reach every clone
