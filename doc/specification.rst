@@ -1265,9 +1265,16 @@ registers, and each leaf buffer ``BUFx2`` to ``BUFx16f``. The choice is by
 arrival (section 9.1). The leaf drivers and the tree add about 550 SLVT cells,
 1% of the placed cells, to the Vt mix of section 11.6.
 
-The clones add to the load of ``pipe_enable``, which is buffered to reach them.
-The clock pin of a clone sees the clock one gate delay before its registers,
-which the enable budget of section 11.5 counts.
+The clones add to the load of ``pipe_enable``. The buffers that placement put
+on it served one gate per unit and, strung along the band by repair, took up
+to 250 ps at SS to reach the farthest clone. Once the clones stand, the flow
+therefore removes the repeaters between each enable driver with 16 or more
+gate enables and its gates, and builds a tree by location in their place:
+``BUFx6f`` SLVT for each group of at most eight enables within 30 um,
+``BUFx12f`` SLVT for each group of at most eight of those within 80 um, and
+one ``BUFx16f`` SLVT beside the driver. The clock pin of a clone sees the
+clock one gate delay before its registers, which the enable budget of
+section 11.5 counts.
 
 9.5 Control clock tree
 ----------------------
@@ -1621,9 +1628,10 @@ error between the pins adds to the offset.
 pin of a clone sees the clock one gate delay (``t_gate``, about 40 ps) before
 its registers, and the largest SLVT gates need about 73 ps of enable setup at
 SS. The budget from ``advance`` is therefore 909 - 27 - 99 - 73 - 43 = 667 ps
-for a buffered net to about 480 enable pins, and the line-buffer enables,
-which travel farthest, still miss it by up to 16.9 ps after the repair of the
-clock stage (run cts 11). The path from the
+for the enable tree of section 9.4 to the 220 clone enables. Without the
+tree, the clock stage of run route 10 ended 42.1 ps short on these enables.
+With it, the same placement ended the clock stage at -9.6 ps on a reset path
+into the line buffer and met every enable (run cts enable 1). The path from the
 ``rst_pix_n`` pin through ``pix_reset`` ends at the same enables and is timed
 from the input delay of the pin (section 7.2).
 

@@ -651,6 +651,35 @@ standard-cell area without taps and macros.
      - not routed
      - not recorded
      - route_clock_layers.rst
+   * - cts enable 1
+     - 7
+     - clock stage of commit a3c1c65 (enable tree of the gate clones) on the
+       placement of route 10: 220 clone enables of ``pipe_enable`` on two
+       levels, 45 buffers, 3 repeaters removed; clock figures as route 10;
+       worst setup before repair -158.2 ps against about -390 ps in route 10
+     - -9.6 after the tree (a reset path into the line buffer)
+     - -19.2
+     - 4.0
+     - none
+     - not routed
+     - 8,093
+     - none
+   * - rebuild 11
+     - 7
+     - ``make signoff`` from a clean checkout of commit a0643dc, stopped in
+       global route to start again with the enable tree. Its synthesis
+       netlist differs from that of route 10, made from the same inputs, in
+       the order of three buffers on the line-buffer copy slots, and the
+       placements differ with it: placement -6.9 ps against +1.0 ps; clock
+       stage 282.8 ps mean and 314.9 ps latest insertion, 75.5 ps skew,
+       43.3 ps register spread, SRAM lead 11.2 to 21.9 ps at SS
+     - -0.9 after the tree
+     - -0.9
+     - 0.9
+     - none
+     - not routed
+     - not recorded
+     - none
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
