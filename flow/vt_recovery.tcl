@@ -3,6 +3,10 @@
 # Threshold-voltage recovery: 6_eco.odb to 6_final.odb
 # ----------------------------------------------------------------------
 
+# VT_STEP picks the step: recover (the swaps, written to 6_final.odb,
+# .def and .v and the list 6_vt.swaps.txt) or shift (the same swaps on
+# 6_eco.odb, timed for hold in the shift mode).
+
 source flow/gauze_pdc/setup.tcl
 source flow/lib/views.tcl
 source flow/lib/corners.tcl
@@ -13,6 +17,12 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $threads
 suppress_message STA 1212
+suppress_message STA 1111
+
+set step [expr {[info exists ::env(VT_STEP)] ? $::env(VT_STEP) : "recover"}]
+if {$step ni {recover shift}} {
+    utl::error FLW 110 "VT_STEP $step is neither recover nor shift"
+}
 
 # ----------------------------------------------------------------------
 # Settings
@@ -20,40 +30,137 @@ suppress_message STA 1212
 
 # Slack that a swap must leave, in ps (specification, section 11.7)
 set setup_margin_vt 5.0
-set hold_margin_vt  3.0
+set hold_margin_vt  5.0
 
 # Delay growth of one step up in threshold at SS. It only ranks and
-# screens the candidates, and every swap is then timed.
+# screens the candidates, and every chunk of swaps is then timed.
 set step_slowdown [dict create SL 0.25 L 0.30]
 set next_flavour  [dict create SL L L R]
 
-# Two passes take a cell from SLVT to RVT
-set chunk_size    3000
+# Two passes take a cell from SLVT to RVT. A chunk that is not clean
+# after its last round of undoing is undone whole, which bounds the run.
+set chunk_size    2000
 set passes        2
+set chunk_rounds  10
 
 # ----------------------------------------------------------------------
 # Design and parasitics
 # ----------------------------------------------------------------------
 
+# The wires are not touched, so the extraction of the ECO stage stays
+# exact and is read back. Extracting here would rewrite the router's
+# patches in the database that the stage writes.
 set corners {SS FF}
 read_corner_liberty $corners
 read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
-read_checked_sdc constraints/$design.func.sdc
-
-# Extraction drops the router's patches from the database in memory, so
-# the outputs are written from a second copy of the routed database
-# that only the swaps touch
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/6_eco.odb
-set routed_block [[$routed_db getChip] getBlock]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_vt.spef
-read_corner_spef $corners $build_dir/6_vt.spef
-
+read_checked_sdc constraints/$design.[expr {$step eq "shift" ? "shift" : "func"}].sdc
+read_corner_spef $corners $build_dir/6_eco.spef
 set block [ord::get_db_block]
+utl::info FLW 111 "$step step on $threads threads"
+
+# ----------------------------------------------------------------------
+# Timing queries
+# ----------------------------------------------------------------------
+
+proc pin_value {pin property} {
+    set value [get_property $pin $property]
+    return [expr {[string is double -strict $value] ? $value : ($value eq "-INF" ? -1e30 : 1e30)}]
+}
+
+# The timer's incremental update after many swaps at once gave slacks
+# that a later query contradicted (run vt 1), so every check starts from
+# a full update
+proc retime {} {
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+}
+
+# Endpoints with setup or hold slack below a floor, as a dict
+# name -> {object slack}, over both corners
+proc endpoints_below {delay floor} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 1]} {
+            dict set found $name [list $pin $slack]
+        }
+    }
+    return $found
+}
+
+# Endpoints that fell below the lower of their slack before the swaps
+# and the margin. An endpoint that is missing from the list before had
+# at least the margin.
+proc broken_endpoints {before delay margin} {
+    set broken {}
+    dict for {name entry} [endpoints_below $delay $margin] {
+        lassign $entry pin slack
+        set floor $margin
+        if {[dict exists $before $name]} {
+            set floor [expr {min($floor, [lindex [dict get $before $name] 1])}]
+        }
+        if {$slack < $floor - 0.01} {
+            lappend broken [list $name $pin $slack $floor]
+        }
+    }
+    return $broken
+}
+
+proc electrical_counts {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc timing_summary {label} {
+    set text {}
+    foreach corner $::corners {
+        set setup [sta::worst_slack -scene $corner -max]
+        set hold  [sta::worst_slack -scene $corner -min]
+        lappend text [format "%s setup %.1f hold %.1f" $corner $setup $hold]
+    }
+    lassign [electrical_counts] slew cap
+    utl::info FLW 91 "$label: [join $text {, }] ps, $slew slew and $cap capacitance violations"
+}
+
+# ----------------------------------------------------------------------
+# Shift-mode hold of the swaps
+# ----------------------------------------------------------------------
+
+# The swap list of the recover step is applied to the ECO database, and
+# every endpoint must keep its shift hold slack, or 0 ps where it had more
+if {$step eq "shift"} {
+    retime
+    timing_summary "shift mode before recovery"
+    set hold_before [endpoints_below min 0.0]
+
+    set swap_file [open $build_dir/6_vt.swaps.txt]
+    set count 0
+    foreach line [split [string trim [read $swap_file]] \n] {
+        lassign $line name from to
+        set cell [sta::find_instance $name]
+        if {$cell eq "NULL" || $cell eq "" || [get_property $cell ref_name] ne $from} {
+            utl::error FLW 112 "swap list names $name as $from, which the ECO database does not hold"
+        }
+        replace_cell $cell [lindex [get_lib_cells */$to] 0]
+        incr count
+    }
+    close $swap_file
+
+    retime
+    timing_summary "shift mode after recovery"
+    set broken [broken_endpoints $hold_before min 0.0]
+    foreach item [lrange $broken 0 9] {
+        lassign $item name pin slack floor
+        utl::warn FLW 113 [format "%s: shift hold %.1f ps, below %.1f ps" $name $slack $floor]
+    }
+    if {[llength $broken]} {
+        utl::error FLW 114 "[llength $broken] endpoints lost shift hold slack through the swaps"
+    }
+    utl::info FLW 115 "shift hold kept at every endpoint with $count swaps"
+    exit
+}
 
 # ----------------------------------------------------------------------
 # Leakage of the masters at TT
@@ -108,7 +215,7 @@ proc read_leakage {files} {
 set leakage [read_leakage [kit_cell_liberty TT $flavours]]
 
 # ----------------------------------------------------------------------
-# Candidates
+# Masters
 # ----------------------------------------------------------------------
 
 proc flavour_of {master_name} {
@@ -154,39 +261,91 @@ proc same_geometry {first second} {
     return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
 }
 
-# Clock-tree cells keep their threshold. A slower buffer or gate in the
-# tree moves the arrival at every register below it, which the insertion
-# and skew targets and the hold closure at FF were balanced against.
-proc clock_cells {} {
+# ----------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------
+
+# Every cell in the fan-in of a register or macro clock pin keeps its
+# flavour. The walk goes back from each clock pin to the driver of its
+# net, and on through the inputs that have a timing arc to that driver's
+# output, so a clock gate's clock input is followed and its enable is not.
+# The drivers of every net that the timer marks as a clock net are added.
+proc clock_network {} {
     set cells {}
-    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-        if {[llength [get_property $pin clocks]]} {
-            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    set seen {}
+    set pending [all_registers -clock_pins]
+    set sinks [llength $pending]
+    while {[llength $pending]} {
+        set next {}
+        foreach pin $pending {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net in {"" NULL}} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set driver_name [get_full_name $driver]
+                if {[dict exists $seen $driver_name]} {
+                    continue
+                }
+                dict set seen $driver_name 1
+                set cell [get_cells -of_objects $driver]
+                dict set cells [get_full_name $cell] $cell
+                foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                    if {[llength [get_timing_edges -from $input -to $driver]]} {
+                        lappend next $input
+                    }
+                }
+            }
+        }
+        set pending $next
+    }
+    set walked [dict size $cells]
+
+    # The database escapes some names differently from the timer, so the
+    # two sets are compared by database name
+    set walked_db {}
+    dict for {name cell} $cells {
+        dict set walked_db [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    set drivers {}
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![dict exists $walked_db [[$iterm getInst] getName]]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
         }
     }
+    if {[dict size $drivers]} {
+        foreach cell [get_cells -hierarchical *] {
+            if {[dict exists $drivers [[sta::sta_to_db_inst $cell] getName]]} {
+                dict set cells [get_full_name $cell] $cell
+            }
+        }
+    }
+    utl::info FLW 92 "clock network: $walked cells in the fan-in of $sinks register and macro clock pins,\
+        [dict size $drivers] more drivers of clock nets, [dict size $cells] cells keep their flavour"
     return $cells
 }
 
-proc pin_value {pin property} {
-    set value [get_property $pin $property]
-    return [expr {[string is double -strict $value] ? $value : ($value eq "-INF" ? -1e30 : 1e30)}]
-}
+# ----------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------
 
-# Worst setup slack over the pins of an instance
-proc setup_slack {inst_name} {
+# Worst setup slack over the pins of a cell
+proc setup_slack {cell} {
     set slack 1e30
-    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    foreach pin [get_pins -of_objects $cell] {
         set slack [expr {min($slack, [pin_value $pin slack_max])}]
     }
     return $slack
 }
 
-# Delay through an instance: latest output arrival less latest input
-# arrival at SS
-proc cell_delay {inst_name} {
+# Delay through a cell: latest output arrival less latest input arrival
+# at SS
+proc cell_delay {cell} {
     set latest_in -1e30
     set latest_out -1e30
-    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    foreach pin [get_pins -of_objects $cell] {
         set arrival [expr {max([pin_value $pin arrival_max_rise], [pin_value $pin arrival_max_fall])}]
         if {[get_property $pin direction] eq "output"} {
             set latest_out [expr {max($latest_out, $arrival)}]
@@ -200,33 +359,13 @@ proc cell_delay {inst_name} {
     return [expr {max(0.0, $latest_out - $latest_in)}]
 }
 
-# The smaller input capacitance of the raised cell speeds up its
-# drivers, which can take hold slack from their other loads. The driver
-# pins of every input net must keep the hold margin.
-proc driver_hold_slack {inst_name} {
-    set slack 1e30
-    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set slack [expr {min($slack, [pin_value $driver slack_min])}]
-        }
-        foreach driver [get_ports -quiet -of_objects $net -filter "direction == input"] {
-            set slack [expr {min($slack, [pin_value $driver slack_min])}]
-        }
-    }
-    return $slack
-}
-
-# Worst slew on the nets that an instance drives, at its loads too
-proc output_slew {inst_name} {
+# Worst slew on the nets that a cell drives, at its loads too
+proc output_slew {cell} {
     set slew 0.0
-    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
         set pins $pin
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
+        if {$net ni {"" NULL}} {
             set pins [get_pins -quiet -of_objects $net]
         }
         foreach load $pins {
@@ -236,25 +375,118 @@ proc output_slew {inst_name} {
     return $slew
 }
 
-# The timer's incremental update after many swaps at once gave slacks
-# that a later query contradicted (a worst slack of -1,075 ps that the
-# next update put back at -53 ps), so every check after a batch of swaps
-# starts from a full update
-proc retime {} {
-    sta::delays_invalid
-    sta::worst_slack_cmd max
+# Cells that can go one step up, in order of TT leakage saved per ps of
+# estimated setup slack used, each as {name object from to used}
+proc ranked_candidates {clock_cells} {
+    set slew_limit [sta::max_slew_check_limit]
+    set ranked {}
+    foreach cell [get_cells -hierarchical *] {
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set raised [raised_master $master]
+        if {$raised eq "" || [dict exists $clock_cells $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        if {![dict exists $::geometry_checked "$master $raised"]} {
+            set raised_object [[ord::get_db] findMaster $raised]
+            set usable [expr {$raised_object ne "NULL" && [dict exists $::leakage $raised]
+                && [dict exists $::leakage $master] && [llength [get_lib_cells -quiet */$raised]]
+                && [same_geometry [[ord::get_db] findMaster $master] $raised_object]}]
+            dict set ::geometry_checked "$master $raised" $usable
+        }
+        if {![dict get $::geometry_checked "$master $raised"]} {
+            continue
+        }
+        set growth [dict get $::step_slowdown [flavour_of $master]]
+        set used [expr {max(1.0, [cell_delay $cell] * $growth)}]
+        if {[setup_slack $cell] < $::setup_margin_vt + $used} {
+            continue
+        }
+        if {[output_slew $cell] * (1 + $growth) > $slew_limit} {
+            continue
+        }
+        set saved [expr {[dict get $::leakage $master] - [dict get $::leakage $raised]}]
+        if {$saved <= 0} {
+            continue
+        }
+        lappend ranked [list $name $cell $master $raised [expr {$saved / $used}] $used]
+    }
+    # Names first, so that equal priorities keep a fixed order
+    set ranked [lsort -index 0 $ranked]
+    return [lmap entry [lsort -real -decreasing -index 4 $ranked] {
+        lassign $entry name cell master raised priority used
+        list $name $cell $master $raised $used
+    }]
 }
 
-# Swaps the master in the timed design and in the routed copy
-proc swap_master {inst_name master_name} {
-    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master_name] 0]
-    set routed [$::routed_block findInst $inst_name]
-    $routed swapMaster [$::routed_db findMaster $master_name]
+# ----------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------
+
+proc swap_master {cell master_name} {
+    if {![replace_cell $cell [lindex [get_lib_cells */$master_name] 0]]} {
+        utl::error FLW 116 "[get_full_name $cell] could not take $master_name"
+    }
 }
 
-# Counts of cells by flavour and by unit, and their leakage at TT
+# Puts a swap of the current chunk back and keeps the cell out of later
+# chunks
+proc undo_swap {name} {
+    global entries rank rejected
+    lassign [dict get $entries $name] name cell master
+    swap_master $cell $master
+    dict set rejected $name 1
+    dict unset rank $name
+}
+
+# Swapped cells of the chunk that can move an endpoint, in rank order.
+# For setup these are the swaps in the fan-in of the endpoint that lie on
+# a path below the margin, or every swap in the fan-in where none does.
+# For hold the other loads of the nets in the fan-in count too, since
+# their smaller pin capacitance speeds up the drivers.
+proc cells_behind {broken_setup broken_hold rank} {
+    set found {}
+    if {[llength $broken_setup]} {
+        set on_paths {}
+        set in_cone {}
+        foreach cell [get_fanin -to [lmap item $broken_setup {lindex $item 1}] -only_cells -flat] {
+            set name [get_full_name $cell]
+            if {[dict exists $rank $name]} {
+                dict set in_cone $name [dict get $rank $name]
+                if {[setup_slack $cell] < $::setup_margin_vt} {
+                    dict set on_paths $name [dict get $rank $name]
+                }
+            }
+        }
+        set found [dict merge $found [expr {[dict size $on_paths] ? $on_paths : $in_cone}]]
+    }
+    if {[llength $broken_hold]} {
+        foreach cell [get_fanin -to [lmap item $broken_hold {lindex $item 1}] -only_cells -flat] {
+            set loads [list $cell]
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {$net ni {"" NULL}} {
+                    lappend loads {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                }
+            }
+            foreach load $loads {
+                set name [get_full_name $load]
+                if {[dict exists $rank $name]} {
+                    dict set found $name [dict get $rank $name]
+                }
+            }
+        }
+    }
+    return [lmap {name position} [lsort -integer -index 1 -stride 2 $found] {set name}]
+}
+
+# ----------------------------------------------------------------------
+# Mix, leakage and wires
+# ----------------------------------------------------------------------
+
+# Counts of cells by flavour and their Liberty leakage at TT
 proc vt_mix {label} {
-    set counts {}
+    set counts {SL 0 L 0 R 0}
     set total 0
     set leak 0.0
     foreach inst [$::block getInsts] {
@@ -262,9 +494,7 @@ proc vt_mix {label} {
         if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
             continue
         }
-        set tag [flavour_of $name]
-        dict incr counts $tag
-        dict incr counts "[unit_of [$inst getName]] $tag"
+        dict incr counts [flavour_of $name]
         incr total
         if {[dict exists $::leakage $name]} {
             set leak [expr {$leak + [dict get $::leakage $name]}]
@@ -272,154 +502,30 @@ proc vt_mix {label} {
     }
     set shares {}
     foreach tag {SL L R} {
-        set count [expr {[dict exists $counts $tag] ? [dict get $counts $tag] : 0}]
-        lappend shares [format "%s %d (%.1f%%)" $tag $count [expr {100.0 * $count / $total}]]
+        set count [dict get $counts $tag]
+        lappend shares [format "%sVT %d (%.1f%%)" $tag $count [expr {100.0 * $count / $total}]]
     }
     utl::info FLW 90 [format "%s: %d cells, %s, Liberty leakage at TT %.1f uW" \
         $label $total [join $shares ", "] [expr {$leak * 1e-6}]]
-    return $counts
 }
 
-# Worst slacks and failing endpoint counts at each corner
-proc timing_summary {label} {
-    set text {}
-    foreach corner $::corners {
-        set setup [sta::worst_slack -scene $corner -max]
-        set hold  [sta::worst_slack -scene $corner -min]
-        lappend text [format "%s setup %.1f hold %.1f" $corner $setup $hold]
-    }
-    utl::info FLW 91 "$label: [join $text {, }] ps, [sta::max_slew_violation_count] slew and\
-        [sta::max_capacitance_violation_count] capacitance violations"
-}
-
-# Every endpoint by name, as a dict name -> pin or port. The data inputs
-# of the macros are added, because their Liberty declares no register.
-# Names are looked up here and never as patterns, since escaped bus and
-# generate indices in them match nothing.
-proc endpoint_objects {} {
-    set endpoints [concat [all_registers -data_pins] [all_outputs]]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-                if {![get_property $pin is_register_clock]} {
-                    lappend endpoints $pin
-                }
-            }
-        }
-    }
-    set objects {}
-    foreach endpoint $endpoints {
-        dict set objects [get_full_name $endpoint] $endpoint
-    }
-    return $objects
-}
-
-# Setup and hold slack of every endpoint, as a dict name -> {setup hold}
-proc endpoint_slacks {} {
-    set slacks {}
-    dict for {name pin} [endpoint_objects] {
-        dict set slacks $name [list [pin_value $pin slack_max] [pin_value $pin slack_min]]
-    }
-    return $slacks
-}
-
-# A pin name as a pattern that matches only itself: bus and generate
-# indices would otherwise read as character classes
-proc pin_pattern {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-# Pins over the slew limit
-proc slew_violators {} {
-    set pins {}
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    foreach line [split [sta::redirect_string_end] \n] {
-        if {[string match "*VIOLATED*" $line]} {
-            lappend pins [lindex $line 0]
-        }
-    }
-    return $pins
-}
-
-# Cells that drive the net of a pin
-proc drivers_of {pin_name} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet [pin_pattern $pin_name]]]
-    if {$net eq ""} {
-        return {}
-    }
-    return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
-}
-
-# Endpoints whose setup or hold slack fell below the lower of its value
-# before the recovery and the floor given, as {pin max|min change}
-proc broken_endpoints {before setup_floor hold_floor} {
-    set broken {}
-    dict for {pin after} [endpoint_slacks] {
-        if {![dict exists $before $pin]} {
-            continue
-        }
-        lassign [dict get $before $pin] setup_before hold_before
-        lassign $after setup_after hold_after
-        set setup_lost [expr {$setup_after < min($setup_before - 0.05, $setup_floor)}]
-        set hold_lost  [expr {$hold_after < min($hold_before - 0.05, $hold_floor)}]
-        if {$setup_lost || $hold_lost} {
-            lappend broken [list $pin [expr {$setup_lost ? "max" : "min"}] \
-                [format "setup %.1f to %.1f, hold %.1f to %.1f ps" $setup_before $setup_after $hold_before $hold_after]]
-        }
-    }
-    return $broken
-}
-
-# Swapped cells on the worst path of each broken endpoint, and on the
-# nets of that path, in the order of the candidates
-proc cells_behind {broken candidates} {
-    set found {}
-    set objects [endpoint_objects]
-    foreach item $broken {
-        lassign $item pin delay
-        if {![dict exists $objects $pin]} {
-            utl::warn FLW 105 "endpoint $pin not found again"
-            continue
-        }
-        foreach path [find_timing_paths -path_delay $delay -to [dict get $objects $pin] -group_path_count 1] {
-            foreach point [get_property $path points] {
-                set point_pin [get_property $point pin]
-                set cells [get_cells -quiet -of_objects $point_pin]
-                set net [get_nets -quiet -of_objects $point_pin]
-                if {$net ne ""} {
-                    lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
-                }
-                foreach cell $cells {
-                    set name [get_full_name $cell]
-                    if {[dict exists $candidates $name]} {
-                        dict set found $name [dict get $candidates $name]
-                    }
-                }
-            }
-        }
-    }
-    return [lsort -integer -index 1 -stride 2 $found]
-}
-
-# Routed nets, the size of their wire encoding, and the router's markers
-proc wire_figures {routed_block} {
-    set nets 0
+# Every routed net with the size of its wire encoding, and the router's
+# markers in the database
+proc wire_state {} {
+    set nets {}
     set length 0
-    set count 0
-    foreach net [$routed_block getNets] {
+    foreach net [$::block getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            incr nets
+            lappend nets [$net getName] [$wire count] [$wire length]
             incr length [$wire length]
-            incr count [$wire count]
         }
     }
     set markers 0
-    foreach category [$routed_block getMarkerCategories] {
+    foreach category [$::block getMarkerCategories] {
         incr markers [$category getMarkerCount]
     }
-    return [list $nets $length $count $markers]
+    return [list [expr {[llength $nets] / 3}] $length $markers $nets]
 }
 
 # ----------------------------------------------------------------------
@@ -430,17 +536,18 @@ proc wire_figures {routed_block} {
 # the scan and the functional inputs of every flop are checked for hold,
 # and the clock gates pass their clocks as they do while shifting
 unset_case_analysis [get_ports scan_en]
+retime
 
-set wires_before [wire_figures $routed_block]
-set mix_before   [vt_mix "before recovery"]
+set wires_before [wire_state]
+vt_mix "before recovery"
 timing_summary "before recovery"
-set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-set violators_before [slew_violators]
-set slacks_before [endpoint_slacks]
+set electrical_before [electrical_counts]
+set setup_before [endpoints_below max $setup_margin_vt]
+set hold_before  [endpoints_below min $hold_margin_vt]
+utl::info FLW 117 "[dict size $setup_before] endpoints below the setup margin and\
+    [dict size $hold_before] below the hold margin before recovery"
 
-set clock_tree [clock_cells]
-utl::info FLW 92 "[dict size $clock_tree] clock-tree cells keep their threshold"
-
+set clock_cells [clock_network]
 set geometry_checked {}
 set rejected {}
 set swaps {}
@@ -449,49 +556,15 @@ set swaps {}
 # Recovery passes
 # ----------------------------------------------------------------------
 
-# Each pass raises every cell that can afford it by one step, in chunks
-# taken in order of leakage saved per ps of estimated slack used. After
-# each chunk the design is timed, and the swaps of the chunk that left a
-# path below the margin are undone from the lowest priority up, half of
-# them at a time, until no swapped cell of the chunk is below it.
+# Each pass raises the cells that can afford it by one step, a chunk at a
+# time. After each chunk the design is timed in full, and the latest-
+# ranked half of the chunk's swaps behind every endpoint below its floor
+# goes back, until no endpoint is below it.
+set start [clock seconds]
 for {set pass 1} {$pass <= $passes} {incr pass} {
-    retime
-    set slew_limit [sta::max_slew_check_limit]
-    set ranked {}
-    foreach inst [$block getInsts] {
-        set name   [$inst getName]
-        set master [[$inst getMaster] getName]
-        set raised [raised_master $master]
-        if {$raised eq "" || [dict exists $clock_tree $name] || [dict exists $rejected $name]
-            || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-            continue
-        }
-        if {![dict exists $geometry_checked "$master $raised"]} {
-            set raised_object [[ord::get_db] findMaster $raised]
-            set usable [expr {$raised_object ne "NULL" && [dict exists $::leakage $raised]
-                && [llength [get_lib_cells -quiet */$raised]] && [same_geometry [$inst getMaster] $raised_object]}]
-            dict set geometry_checked "$master $raised" $usable
-        }
-        if {![dict get $geometry_checked "$master $raised"]} {
-            continue
-        }
-        set used [expr {max(1.0, [cell_delay $name] * [dict get $step_slowdown [flavour_of $master]])}]
-        if {[setup_slack $name] < $setup_margin_vt + $used} {
-            continue
-        }
-        if {[output_slew $name] * (1 + [dict get $step_slowdown [flavour_of $master]]) > $slew_limit} {
-            continue
-        }
-        if {[driver_hold_slack $name] < $hold_margin_vt} {
-            continue
-        }
-        set saved [expr {[dict get $leakage $master] - [dict get $leakage $raised]}]
-        if {$saved <= 0} {
-            continue
-        }
-        lappend ranked [list $name $master $raised [expr {$saved / $used}] $used]
-    }
-    set ranked [lsort -real -decreasing -index 3 $ranked]
+    set ranked [lmap entry [ranked_candidates $clock_cells] {
+        expr {[dict exists $rejected [lindex $entry 0]] ? [continue] : $entry}
+    }]
     utl::info FLW 93 "pass $pass: [llength $ranked] candidates"
     if {![llength $ranked]} {
         break
@@ -499,82 +572,88 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
     set kept_in_pass 0
     for {set first 0} {$first < [llength $ranked]} {incr first $chunk_size} {
-        # Earlier chunks may have used the slack since the ranking. The
-        # slacks are read before any swap of this chunk, so that the
-        # timer updates once.
-        retime
+        # Earlier chunks may have used the slack since the ranking
         set chunk {}
         foreach entry [lrange $ranked $first [expr {$first + $chunk_size - 1}]] {
-            lassign $entry name master raised priority used
-            if {[setup_slack $name] >= $setup_margin_vt + $used} {
+            lassign $entry name cell master raised used
+            if {[setup_slack $cell] >= $setup_margin_vt + $used} {
                 lappend chunk $entry
             }
         }
-        foreach entry $chunk {
-            lassign $entry name master raised
-            swap_master $name $raised
-        }
-        set swapped_in_chunk [llength $chunk]
-
-        while {[llength $chunk]} {
-            retime
-            set failing {}
-            foreach entry $chunk {
-                lassign $entry name
-                if {[setup_slack $name] < $setup_margin_vt || [output_slew $name] > $slew_limit} {
-                    lappend failing $entry
-                }
-            }
-            if {![llength $failing]} {
-                break
-            }
-            # Lowest priority last in the chunk, so the tail is undone
-            set undone {}
-            foreach entry [lrange $failing [expr {[llength $failing] / 2}] end] {
-                lassign $entry name master
-                swap_master $name $master
-                dict set rejected $name 1
-                dict set undone $name 1
-            }
-            set chunk [lmap entry $chunk {
-                expr {[dict exists $undone [lindex $entry 0]] ? [continue] : $entry}
-            }]
-        }
-        # The endpoints are then held to their slack before the recovery,
-        # or to the margins where they had more, and the latest-ranked
-        # swaps behind a broken endpoint go back, half at a time
         set rank {}
+        set entries {}
         foreach entry $chunk {
-            dict set rank [lindex $entry 0] [dict size $rank]
+            lassign $entry name cell master raised
+            swap_master $cell $raised
+            dict set rank $name [dict size $rank]
+            dict set entries $name $entry
         }
-        while {[dict size $rank]} {
-            retime
-            set broken [broken_endpoints $slacks_before $setup_margin_vt 0.0]
-            if {![llength $broken]} {
-                break
-            }
-            set behind [cells_behind [lrange $broken 0 49] $rank]
-            if {![llength $behind]} {
-                utl::warn FLW 104 "[llength $broken] endpoints lost slack with no swap of the chunk behind them"
-                break
-            }
-            set names [dict keys $behind]
-            foreach name [lrange $names [expr {[llength $names] / 2}] end] {
-                swap_master $name [lindex [lsearch -inline -exact -index 0 $chunk $name] 1]
-                dict set rejected $name 1
-                dict unset rank $name
-            }
-        }
-        set chunk [lmap entry $chunk {
-            expr {[dict exists $rank [lindex $entry 0]] ? $entry : [continue]}
-        }]
+        set swapped [dict size $rank]
 
-        foreach entry $chunk {
-            lassign $entry name master raised
-            lappend swaps [list $name $master $raised]
+        for {set round 1} {$round <= $chunk_rounds} {incr round} {
+            retime
+            set broken_setup [broken_endpoints $setup_before max $setup_margin_vt]
+            set broken_hold  [broken_endpoints $hold_before min $hold_margin_vt]
+            set electrical [electrical_counts]
+            set electrical_worse [expr {[lindex $electrical 0] > [lindex $electrical_before 0]
+                || [lindex $electrical 1] > [lindex $electrical_before 1]}]
+            if {![llength $broken_setup] && ![llength $broken_hold] && !$electrical_worse} {
+                break
+            }
+            set behind {}
+            if {!$electrical_worse} {
+                set behind [cells_behind $broken_setup $broken_hold $rank]
+            }
+
+            # The last round undoes every swap behind the endpoints, and a
+            # slew or capacitance violation or an endpoint with no swap
+            # behind it undoes the whole chunk
+            if {![llength $behind]} {
+                set undone [dict keys $rank]
+            } elseif {$round == $chunk_rounds} {
+                set undone $behind
+            } else {
+                set undone [lrange $behind [expr {[llength $behind] / 2}] end]
+            }
+            utl::info FLW 120 "pass $pass, chunk from rank $first, round $round: [llength $broken_setup] setup and\
+                [llength $broken_hold] hold endpoints below their floor, electrical [join $electrical { and }],\
+                [llength $behind] swaps behind them, [llength $undone] undone, [expr {[clock seconds] - $start}] s"
+            foreach name $undone {
+                undo_swap $name
+            }
         }
-        incr kept_in_pass [llength $chunk]
-        utl::info FLW 100 "pass $pass, chunk from rank $first: $swapped_in_chunk swapped, [llength $chunk] kept"
+        if {$round > $chunk_rounds} {
+            retime
+            if {[llength [broken_endpoints $setup_before max $setup_margin_vt]]
+                || [llength [broken_endpoints $hold_before min $hold_margin_vt]]} {
+                utl::info FLW 118 "pass $pass, chunk from rank $first: still below the floor after\
+                    $chunk_rounds rounds, chunk undone"
+                foreach name [dict keys $rank] {
+                    undo_swap $name
+                }
+                retime
+            }
+        }
+
+        # Whatever the chunk kept, the design must be clean again
+        if {[llength [broken_endpoints $setup_before max $setup_margin_vt]]
+            || [llength [broken_endpoints $hold_before min $hold_margin_vt]]
+            || [lindex [electrical_counts] 0] > [lindex $electrical_before 0]
+            || [lindex [electrical_counts] 1] > [lindex $electrical_before 1]} {
+            utl::error FLW 119 "pass $pass, chunk from rank $first: endpoints below their floor or more electrical violations after its last round"
+        }
+
+        dict for {name position} $rank {
+            lassign [dict get $entries $name] name cell master raised
+            if {[dict exists $swaps $name]} {
+                dict set swaps $name [list [lindex [dict get $swaps $name] 0] $raised]
+            } else {
+                dict set swaps $name [list $master $raised]
+            }
+        }
+        incr kept_in_pass [dict size $rank]
+        utl::info FLW 100 "pass $pass, chunk from rank $first: $swapped swapped, [dict size $rank] kept\
+            after $round rounds, [expr {[clock seconds] - $start}] s"
     }
     utl::info FLW 94 "pass $pass: $kept_in_pass cells raised one step"
 }
@@ -583,64 +662,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # Checks
 # ----------------------------------------------------------------------
 
-# An endpoint that met setup or hold must still meet it, and one that
-# failed before must not fail by more. Swaps on the worst path of an
-# endpoint that broke this are undone.
-set swapped_names {}
-foreach swap $swaps {
-    dict set swapped_names [lindex $swap 0] [lrange $swap 1 2]
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-    retime
-    set broken [broken_endpoints $slacks_before 0.0 0.0]
-    if {![llength $broken]} {
-        break
-    }
-    utl::warn FLW 95 "[llength $broken] endpoints lost slack, round $round of undoing swaps"
-    foreach item [lrange $broken 0 9] {
-        utl::info FLW 103 "[lindex $item 0]: [lindex $item 2]"
-    }
-    set order {}
-    dict for {name masters} $swapped_names {
-        dict set order $name [dict size $order]
-    }
-    dict for {name position} [cells_behind $broken $order] {
-        swap_master $name [lindex [dict get $swapped_names $name] 0]
-        dict unset swapped_names $name
-    }
-}
 retime
-if {[llength [broken_endpoints $slacks_before 0.0 0.0]]} {
-    utl::error FLW 96 "swaps left endpoints with less slack than before"
+set broken [concat [broken_endpoints $setup_before max $setup_margin_vt] [broken_endpoints $hold_before min $hold_margin_vt]]
+if {[llength $broken]} {
+    utl::error FLW 96 "[llength $broken] endpoints below their floor after the last pass"
 }
-
-# Slew and capacitance violations must not grow. A slower swapped cell
-# also slows the output of the cell that it drives, so the swapped
-# drivers of a violating net and those one level before it go back.
-for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > [lindex $electrical_before 0]} {incr round} {
-    retime
-    foreach pin [slew_violators] {
-        if {$pin in $violators_before} {
-            continue
-        }
-        foreach driver [drivers_of $pin] {
-            set suspects $driver
-            foreach input [get_pins -of_objects $driver -filter "direction == input"] {
-                lappend suspects {*}[drivers_of [get_full_name $input]]
-            }
-            foreach cell $suspects {
-                set name [get_full_name $cell]
-                if {[dict exists $swapped_names $name]} {
-                    swap_master $name [lindex [dict get $swapped_names $name] 0]
-                    dict unset swapped_names $name
-                }
-            }
-        }
-    }
-}
-retime
-set electrical_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set electrical_after [electrical_counts]
 utl::info FLW 101 "slew and capacitance violations: [join $electrical_before { and }] before,\
     [join $electrical_after { and }] after, slew limit [format %.0f [sta::max_slew_check_limit]] ps"
 if {[lindex $electrical_after 0] > [lindex $electrical_before 0] || [lindex $electrical_after 1] > [lindex $electrical_before 1]} {
@@ -651,34 +678,32 @@ if {[lindex $electrical_after 0] > [lindex $electrical_before 0] || [lindex $ele
 # flavours beside the fillers that were chosen for the old ones
 check_placement -verbose
 
-set mix_after [vt_mix "after recovery"]
+vt_mix "after recovery"
 timing_summary "after recovery, scan_en free"
 set_case_analysis 0 [get_ports scan_en]
 timing_summary "after recovery, functional mode"
 
-# ----------------------------------------------------------------------
-# Wires
-# ----------------------------------------------------------------------
-
-set wires_after [wire_figures $routed_block]
-utl::info FLW 97 [format "wires before: %d routed nets, %d wire entries, count %d, %d router markers;\
-    after: %d routed nets, %d wire entries, count %d, %d router markers" {*}$wires_before {*}$wires_after]
+set wires_after [wire_state]
+utl::info FLW 97 [format "wires before: %d routed nets, length %d, %d router markers;\
+    after: %d routed nets, length %d, %d router markers" \
+    {*}[lrange $wires_before 0 2] {*}[lrange $wires_after 0 2]]
 if {$wires_before ne $wires_after} {
     utl::error FLW 98 "a swap changed the routed wires"
 }
-utl::info FLW 99 "[dict size $swapped_names] cells raised, no net routed again, master geometry equal for every swapped pair"
+utl::info FLW 99 "[dict size $swaps] cells raised, no net routed again, master geometry equal for every swapped pair,\
+    [expr {[clock seconds] - $start}] s of passes"
 
 # ----------------------------------------------------------------------
 # Outputs
 # ----------------------------------------------------------------------
 
 set swap_file [open $build_dir/6_vt.swaps.txt w]
-dict for {name masters} $swapped_names {
+dict for {name masters} $swaps {
     puts $swap_file "$name [join $masters { }]"
 }
 close $swap_file
 
 report_stage $build_dir/6_vt
-odb::write_db  $routed_db $build_dir/6_final.odb
-odb::write_def $routed_block $build_dir/6_final.def
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
