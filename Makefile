@@ -23,7 +23,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan early ci ci-function ci-layout signoff clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -124,6 +124,15 @@ signoff: gds views pictures
 	$(MAKE) -k checks STAGE_DEF=$(BUILD)/6_final.def CLOCK_DB=$(BUILD)/6_final.odb \
 	    CLOCK_SPEF=$(BUILD)/views/gauze_pdc.SS.spef SCAN_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# The power check before and after the threshold-voltage recovery, and the
+# leakage record's tables from the two. RUN names the run in runs/runs.rst.
+leakage: vt
+	@test -n "$(RUN)" || { echo "make leakage needs RUN, the name of the run" >&2; exit 1; }
+	signoff run signoff/gauze_pdc.toml --only power -D database=6_eco -j 4 --out build/signoff/power_eco
+	signoff run signoff/gauze_pdc.toml --only power -j 4 --out build/signoff/power_final
+	$(PYTHON) scripts/leakage_record.py --before build/signoff/power_eco --after build/signoff/power_final \
+	    --units $(BUILD)/synth_cells.txt --run "$(RUN)" --out doc/leakage_tables.rst
 
 clean:
 	rm -rf $(BUILD)

@@ -3,7 +3,7 @@
 # Clock tree, routing, GDS and hand-off view stages
 # ----------------------------------------------------------------------
 
-.PHONY: cts route eco final gds views pictures picture-route picture-clock
+.PHONY: cts route eco vt final gds views pictures picture-route picture-clock
 
 KIT        := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(BUILD)/views
@@ -27,10 +27,21 @@ route: cts
 # Timing repair on the extracted routed design, a round at a time
 eco: route
 	$(STAGE) eco --inputs $(BUILD)/5_route.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl \
-	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v -- \
+	    --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef -- \
 	    env FLOW_BUILD=$(BUILD) flow/eco.sh
 
-final: eco
+# Cells with slack move to a higher threshold by a master swap, which
+# changes no wire. The second session times the same swaps for hold in
+# the shift mode.
+vt: eco
+	$(STAGE) vt --inputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(SDC) flow/vt_recovery.tcl $(SETUP) \
+	    flow/lib/views.tcl flow/lib/corners.tcl flow/lib/reports.tcl \
+	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_vt.swaps.txt -- \
+	    bash -c 'export FLOW_BUILD=$(BUILD) && \
+	             $(OPENROAD) -log $(BUILD)/6_vt.log flow/vt_recovery.tcl && \
+	             VT_STEP=shift $(OPENROAD) -log $(BUILD)/6_vt.shift.log flow/vt_recovery.tcl'
+
+final: vt
 	$(STAGE) final --inputs $(BUILD)/6_final.odb $(SDC) flow/final.tcl $(SETUP) $(STAGE_LIBS) \
 	    --outputs $(VIEWS)/gauze_pdc.SS.spef $(VIEWS)/gauze_pdc.lef $(VIEWS)/gauze_pdc.v -- \
 	    $(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
@@ -45,7 +56,7 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
             $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(KIT)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: eco
+gds: vt
 	$(STAGE) gds --inputs $(BUILD)/6_final.def flow/stream_gds.py \
 	    --outputs $(BUILD)/6_final.gds -- \
 	    $(PYTHON_KL) flow/stream_gds.py --def $(BUILD)/6_final.def --top gauze_pdc \

@@ -33,6 +33,8 @@ while read -r setup hold slew cap < "$build/6_eco.round$round.figures" &&
         openroad_step $build/6_eco.round$round.extract.log
 done
 
-# Final database of the last round
+# Database of the last round with its extraction, which the threshold-
+# voltage recovery times on
 echo "ECO: $round rounds, final figures $(cat "$build/6_eco.round$round.figures") (setup ps, hold ps, slew, capacitance)"
 ECO_STEP=write ECO_IN=$database openroad_step $build/6_eco.write.log
+cp "$build/6_eco.round$round.spef" "$build/6_eco.spef"

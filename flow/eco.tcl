@@ -5,7 +5,7 @@
 
 # ECO_STEP picks the step: extract (ECO_IN to ECO_SPEF and the figures in
 # ECO_FIGURES), repair (ECO_IN with ECO_SPEF to ECO_OUT) or write (ECO_IN
-# to 6_final.odb, .def and .v). Extraction rewrites the wires it reads,
+# to 6_eco.odb, .def and .v). Extraction rewrites the wires it reads,
 # and an incremental detailed route after it in the same session found
 # thousands of markers on nets it had not touched, so every extraction
 # runs in a session of its own and no database is written after one.
@@ -64,9 +64,9 @@ if {$step eq "write"} {
     check_placement -verbose
     check_macros
     check_supplies
-    write_db  $build_dir/6_final.odb
-    write_def $build_dir/6_final.def
-    write_verilog $build_dir/6_final.v
+    write_db  $build_dir/6_eco.odb
+    write_def $build_dir/6_eco.def
+    write_verilog $build_dir/6_eco.v
     exit
 }
 
