@@ -1642,37 +1642,54 @@ recorded before and after, in the gauze_pdc leakage record.
 11.7 Threshold-voltage recovery
 -------------------------------
 
-The recovery runs on the routed database after the timing ECO. It raises
-cells one flavour at a time, SLVT to LVT and LVT to RVT, by swapping the
-master for the one with the next suffix. The three flavours of a cell share
-footprint, pins and routing obstructions and differ only in their implant
-shapes, on which the technology has no rule, so a swap changes no wire. The
-stage checks this for every pair of masters that it uses and compares the
-routed wires before and after.
+The recovery runs on the routed database after the timing ECO and writes the
+final database. It raises cells one flavour at a time, SLVT to LVT and LVT to
+RVT, by swapping the master for the one with the next suffix. The three
+flavours of a cell share footprint, pins and routing obstructions and differ
+only in their implant shapes, on which the technology has no rule, so a swap
+changes no wire. The stage checks this for every pair of masters that it uses
+and compares the routed wires of every net before and after.
 
-The design is timed on its extracted parasitics with the SS and FF corners
-and the functional constraints, with their derates and uncertainty, and with
-``scan_en`` left free, so that the scan inputs of the flops are checked for
-hold together with the functional inputs. Shift setup, at 10 ns, is not at
-risk. Clock-tree cells, that is every cell whose output carries a clock, keep
-their flavour. A slower tree cell moves the arrival at every register below
-it, and the insertion delay, the skew, the SRAM clock lead and the hold
-repair at FF were all balanced against those arrivals.
+The design is timed on the extraction of the ECO stage, which stays exact
+because no wire moves. Both corners (SS and FF) are loaded with the functional
+constraints, their derates and uncertainty, and ``scan_en`` is left free, so
+that the scan inputs of the flops are checked for hold together with the
+functional inputs. A second session applies the same swaps to the ECO
+database and times them for hold in the shift mode. Shift setup, at 10 ns, is
+not at risk.
+
+Cells of the clock network keep their flavour. They are found from the timing
+graph as every cell in the fan-in of a register or macro clock pin, walking
+back from each such pin through the arcs that end at a driver's output, so a
+clock gate's clock input is followed and its enable is not. The drivers of
+every net that the timer marks as a clock net are added. A slower cell in the
+network delays the clock at every register below it, which gains setup and
+loses the same amount of hold there. The insertion delay, the skew, the SRAM
+clock lead and the hold repair at FF were all balanced against those
+arrivals.
 
 Candidates are ranked by TT leakage saved per ps of setup slack used. The
 slack used is estimated as the cell's delay at SS times the growth of one
 step, taken as 25% from SLVT to LVT and 30% from LVT to RVT, the upper end of
 what the SS tables of ``INVx1``, ``BUFx2``, ``BUFx12f``, ``NAND2xp5`` and
-``AO22x1`` give at a middle load and slew (17 to 23% and 23 to 31%). The
+``AO22x1`` give at a middle load and slew (17 to 23% and 23 to 31%). A
+candidate must have the setup margin plus this estimate at its own pins, and
+its output slew times the step growth must stay within the Liberty limit. The
 estimate only orders and screens the candidates. It is far too low for weak
-cells on large loads, where one step can double the delay, so each chunk of
-3,000 swaps is timed in full. The swaps of the chunk whose own pins fell below
-the setup margin are undone from the lowest rank up, and then every endpoint
-is compared with its slack before the recovery. An endpoint must keep the
-lower of that slack and the margin for setup, and the lower of that slack
-and 0 ps for hold, and the latest-ranked half of the chunk's swaps on its
-worst path and on the loads of that path goes back until it does. Endpoints
-that already fail are therefore never made worse.
+cells on large loads, where one step can double the delay.
+
+The swaps are made in chunks of 2,000 in rank order, in two passes, so that a
+cell can go from SLVT to RVT. Each chunk is timed in full and every endpoint
+is compared with its floor, which is the lower of its slack before the
+recovery and the margin below. The chunk's swaps in the fan-in of the
+endpoints below their floor are collected, for hold together with the other
+loads of the nets in that fan-in, and the latest-ranked half of them goes
+back. This repeats until no endpoint is below its floor. The whole chunk goes
+back after six rounds, when an endpoint has no swap of the chunk behind it,
+or when the slew or capacitance violations grow. An endpoint that already
+fails is therefore never made worse, and the run time is bounded by the
+number of chunks. The stage stops with an error if any endpoint is below its
+floor after a chunk or after the last pass.
 
 The margins that a swap must leave are derived below.
 
@@ -1682,31 +1699,24 @@ The margins that a swap must leave are derived below.
    * - margin
      - value
      - reason
-   * - setup, at SS
+   * - hold, at FF
      - 5 ps
      - Flat timing at the parent has read hold inside an ASAP7 block 4 to
        6 ps worse than the block alone, because the parent's clock pin slew
-       is not that of the driving cell in the constraints, and the same
-       margin is kept for setup. The extraction and the timer of the stage
-       are those of sign-off, which agreed exactly on the routed design
-       (-62.1 ps in runs eco 1 and signoff 2), so no margin is kept for them.
-   * - hold, at FF
-     - 3 ps
-     - A raised cell has 2 to 5% less input capacitance, so its driver speeds
-       up and the driver's other loads lose hold slack. At the weakest
-       driver that the flow uses (``HB1xp67`` RVT, 4.3 ps/fF at FF) a 5% drop
-       of 14 fF of pin load is 3 ps. The driver pins of every input net of a
-       candidate must keep this margin.
+       is not that of the driving cell in the constraints. A raised cell
+       also has 2 to 5% less input capacitance, which speeds up its driver
+       and takes hold slack from the driver's other loads, and the endpoint
+       check sees that loss in full.
+   * - setup, at SS
+     - 5 ps
+     - The hold margin is kept for setup as well. The extraction and the
+       timer of the stage are those of sign-off, which agreed exactly on the
+       routed design (-62.1 ps in runs eco 1 and signoff 2), so no margin is
+       kept for them.
    * - slew, at SS
      - the Liberty limit
      - A raised driver's output slew grows with its delay, so a candidate's
        output slew times the step growth must stay within the limit.
-
-After the last pass every endpoint is compared with its slack before the
-recovery. An endpoint that met setup or hold must still meet it, and one that
-failed must not fail by more. Swaps on the worst path of an endpoint that
-broke this are undone, and the stage stops with an error if any such endpoint
-is left.
 
 11.8 Repair margins
 -------------------
