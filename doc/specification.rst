@@ -1662,7 +1662,9 @@ Cells of the clock network keep their flavour. They are found from the timing
 graph as every cell in the fan-in of a register or macro clock pin, walking
 back from each such pin through the arcs that end at a driver's output, so a
 clock gate's clock input is followed and its enable is not. The drivers of
-every net that the timer marks as a clock net are added. A slower cell in the
+every net that the timer marks as a clock net are added, and so are its loads
+other than registers and macros (the dummy loads of the tree), whose pin
+capacitance is part of the tree's balance. A slower cell in the
 network delays the clock at every register below it, which gains setup and
 loses the same amount of hold there. The insertion delay, the skew, the SRAM
 clock lead and the hold repair at FF were all balanced against those
@@ -1682,14 +1684,16 @@ The swaps are made in chunks of 2,000 in rank order, in two passes, so that a
 cell can go from SLVT to RVT. Each chunk is timed in full and every endpoint
 is compared with its floor, which is the lower of its slack before the
 recovery and the margin below. The chunk's swaps in the fan-in of the
-endpoints below their floor are collected, for hold together with the other
-loads of the nets in that fan-in, and the latest-ranked half of them goes
-back. This repeats until no endpoint is below its floor. The whole chunk goes
-back after six rounds, when an endpoint has no swap of the chunk behind it,
-or when the slew or capacitance violations grow. An endpoint that already
-fails is therefore never made worse, and the run time is bounded by the
-number of chunks. The stage stops with an error if any endpoint is below its
-floor after a chunk or after the last pass.
+endpoints below their floor are collected, for setup those on a path below
+the margin and for hold together with the other loads of the nets in that
+fan-in, and the latest-ranked half of them goes back. The rounds repeat until
+no endpoint is below its floor, and the eighth undoes every swap collected.
+The whole chunk goes back when an endpoint has no swap of the chunk behind
+it, when the slew or capacitance violations grow, or when the full timing of
+what the rounds kept still finds an endpoint below its floor. An endpoint that
+already fails is therefore never made worse, and the run time is bounded by
+the number of chunks. The stage stops with an error if the design is not clean
+after a chunk or after the last pass.
 
 The margins that a swap must leave are derived below.
 

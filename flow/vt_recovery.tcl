@@ -41,7 +41,7 @@ set next_flavour  [dict create SL L L R]
 # after its last round of undoing is undone whole, which bounds the run.
 set chunk_size    2000
 set passes        2
-set chunk_rounds  10
+set chunk_rounds  8
 
 # ----------------------------------------------------------------------
 # Design and parasitics
@@ -69,8 +69,8 @@ proc pin_value {pin property} {
 }
 
 # The timer's incremental update after many swaps at once gave slacks
-# that a later query contradicted (run vt 1), so every check starts from
-# a full update
+# that a later query contradicted (run vt 1), so each chunk of swaps and
+# each result that is kept is timed on a full update
 proc retime {} {
     sta::delays_invalid
     sta::worst_slack_cmd max
@@ -111,6 +111,22 @@ proc broken_endpoints {before delay margin} {
 
 proc electrical_counts {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Endpoints below their floor at setup and at hold, the electrical
+# violation counts, and whether those grew since the start
+proc faults {} {
+    global setup_before hold_before electrical_before setup_margin_vt hold_margin_vt
+    set electrical [electrical_counts]
+    set worse [expr {[lindex $electrical 0] > [lindex $electrical_before 0]
+        || [lindex $electrical 1] > [lindex $electrical_before 1]}]
+    return [list [broken_endpoints $setup_before max $setup_margin_vt] \
+        [broken_endpoints $hold_before min $hold_margin_vt] $electrical $worse]
+}
+
+proc clean {faults} {
+    lassign $faults broken_setup broken_hold electrical worse
+    return [expr {![llength $broken_setup] && ![llength $broken_hold] && !$worse}]
 }
 
 proc timing_summary {label} {
@@ -269,7 +285,9 @@ proc same_geometry {first second} {
 # flavour. The walk goes back from each clock pin to the driver of its
 # net, and on through the inputs that have a timing arc to that driver's
 # output, so a clock gate's clock input is followed and its enable is not.
-# The drivers of every net that the timer marks as a clock net are added.
+# The drivers of every net that the timer marks as a clock net are added,
+# and so are its loads other than registers and macros (the tree's dummy
+# loads), whose pin capacitance is part of the tree's balance.
 proc clock_network {} {
     set cells {}
     set seen {}
@@ -308,22 +326,31 @@ proc clock_network {} {
         dict set walked_db [[sta::sta_to_db_inst $cell] getName] 1
     }
     set drivers {}
+    set loads {}
     foreach net [sta::find_all_clk_nets] {
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && ![dict exists $walked_db [[$iterm getInst] getName]]} {
-                dict set drivers [[$iterm getInst] getName] 1
+            set inst [$iterm getInst]
+            if {[dict exists $walked_db [$inst getName]]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [$inst getName] 1
+            } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                dict set loads [$inst getName] 1
             }
         }
     }
-    if {[dict size $drivers]} {
+    set more [dict merge $drivers $loads]
+    if {[dict size $more]} {
         foreach cell [get_cells -hierarchical *] {
-            if {[dict exists $drivers [[sta::sta_to_db_inst $cell] getName]]} {
+            if {[dict exists $more [[sta::sta_to_db_inst $cell] getName]]} {
                 dict set cells [get_full_name $cell] $cell
             }
         }
     }
     utl::info FLW 92 "clock network: $walked cells in the fan-in of $sinks register and macro clock pins,\
-        [dict size $drivers] more drivers of clock nets, [dict size $cells] cells keep their flavour"
+        [dict size $drivers] more drivers and [dict size $loads] other loads of clock nets,\
+        [dict size $cells] cells keep their flavour"
     return $cells
 }
 
@@ -590,18 +617,17 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         }
         set swapped [dict size $rank]
 
+        # Rounds after the first only undo swaps and are timed
+        # incrementally
+        retime
         for {set round 1} {$round <= $chunk_rounds} {incr round} {
-            retime
-            set broken_setup [broken_endpoints $setup_before max $setup_margin_vt]
-            set broken_hold  [broken_endpoints $hold_before min $hold_margin_vt]
-            set electrical [electrical_counts]
-            set electrical_worse [expr {[lindex $electrical 0] > [lindex $electrical_before 0]
-                || [lindex $electrical 1] > [lindex $electrical_before 1]}]
-            if {![llength $broken_setup] && ![llength $broken_hold] && !$electrical_worse} {
+            set found [faults]
+            if {[clean $found]} {
                 break
             }
+            lassign $found broken_setup broken_hold electrical worse
             set behind {}
-            if {!$electrical_worse} {
+            if {!$worse} {
                 set behind [cells_behind $broken_setup $broken_hold $rank]
             }
 
@@ -622,25 +648,22 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
                 undo_swap $name
             }
         }
-        if {$round > $chunk_rounds} {
+
+        # What the rounds kept is timed again in full, and the chunk goes
+        # back whole if anything is still below its floor
+        if {$round > 1} {
             retime
-            if {[llength [broken_endpoints $setup_before max $setup_margin_vt]]
-                || [llength [broken_endpoints $hold_before min $hold_margin_vt]]} {
-                utl::info FLW 118 "pass $pass, chunk from rank $first: still below the floor after\
-                    $chunk_rounds rounds, chunk undone"
+            if {![clean [faults]]} {
+                utl::info FLW 118 "pass $pass, chunk from rank $first: below the floor after $round rounds, chunk undone"
                 foreach name [dict keys $rank] {
                     undo_swap $name
                 }
                 retime
             }
         }
-
-        # Whatever the chunk kept, the design must be clean again
-        if {[llength [broken_endpoints $setup_before max $setup_margin_vt]]
-            || [llength [broken_endpoints $hold_before min $hold_margin_vt]]
-            || [lindex [electrical_counts] 0] > [lindex $electrical_before 0]
-            || [lindex [electrical_counts] 1] > [lindex $electrical_before 1]} {
-            utl::error FLW 119 "pass $pass, chunk from rank $first: endpoints below their floor or more electrical violations after its last round"
+        if {![clean [faults]]} {
+            utl::error FLW 119 "pass $pass, chunk from rank $first: endpoints below their floor or more electrical\
+                violations with the chunk undone"
         }
 
         dict for {name position} $rank {
