@@ -503,6 +503,30 @@ standard-cell area without taps and macros.
      - not recorded
      - not recorded
      - vt_recovery.rst
+   * - vt 4
+     - 7
+     - rewritten recovery (chunks timed in full against endpoint floors) on
+       the routed database of eco 2; stopped after pass 2 with STA-0341, the
+       script having been edited during the run, nothing written
+     - 8.3 before the recovery
+     - 0 before
+     - 3.7 before
+     - none
+     - not recorded
+     - 8,567
+     - vt_recovery.rst
+   * - vt 5
+     - 7
+     - recovery of commit c6a8a42 on the routed database of eco 2: SLVT 30.4%
+       to 3.3%, RVT 61.3% to 91.7%, Liberty leakage at TT 445.8 to 233.1 uW,
+       shift hold kept; 35 minutes on 4 threads
+     - 5.1 (8.3 before)
+     - 0
+     - 3.7 (3.7 before)
+     - none
+     - 0 router markers, no wire changed
+     - 8,567
+     - vt_recovery.rst
    * - ci 1
      - 7
      - ``make ci`` timed by parts, and whole with the flow stages kept by

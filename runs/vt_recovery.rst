@@ -1,9 +1,9 @@
-================================================
-Threshold-voltage recovery (runs vt 1, 2 and 3)
-================================================
+===========================================
+Threshold-voltage recovery (runs vt 1 to 6)
+===========================================
 
-1 Runs
-======
+1 Runs vt 1 to 3
+================
 
 The recovery stage (flow/vt_recovery.tcl, specification section 11.7) was run
 with ``make vt_recovery`` on 4 threads, in a build folder that took
@@ -27,8 +27,8 @@ Those trials showed that ``estimate_parasitics`` drops the wire load of every
 net on a swapped cell, while parasitics read from SPEF stay, so the stage
 reads its extraction back as SPEF.
 
-2 Cause and fix
-===============
+2 Cause and fix of vt 1 and vt 2
+================================
 
 Run vt 1 raised every cell that the screen let through, in chunks of 3,000,
 and in each chunk undid the swaps whose own pins fell below the 5 ps margin.
@@ -67,8 +67,8 @@ pin:
 
 Its names are now matched literally, and ports are looked up as ports.
 
-3 Result
-========
+3 Run vt 3
+==========
 
 Run vt 3 was started with both fixes. Its first pass raised 20,449 cells by
 one step, but the endpoint check could not find the macro address pins that
@@ -100,3 +100,79 @@ Liberty leakage after it are not recorded, nor is the power check before and
 after it (gauze_pdc leakage record). The shares before the recovery already
 meet the specification (SLVT 30.4%, RVT 61.3%), so the recovery is for
 leakage alone.
+
+4 Rewritten stage (runs vt 4 to 6)
+==================================
+
+The stage was rewritten around one simple loop (specification, section 11.7).
+It reads the extraction of the ECO stage instead of extracting again, so one
+database is timed, swapped and written. Each chunk of 2,000 swaps is timed on
+a full update, every endpoint is held to the lower of its slack before the
+recovery and the 5 ps margin, and the latest-ranked half of the chunk's swaps
+in the fan-in of the endpoints below that floor goes back, round after round.
+A chunk that cannot be made clean goes back whole, and the stage stops with an
+error if the design is not clean after any chunk. The clock network is found
+from the timing graph, and a second session times the swap list for hold in
+the shift mode.
+
+The three runs used the routed database of run eco 2 (one round of the mended
+ECO on rebuild 1 of commit 5b1ca88's flow, setup +8.3 ps at SS and hold
++3.7 ps at FF) with the extraction of that round, which the ECO stage reads
+for both corners. They ran on 4 threads beside an 8-thread flow run.
+
+.. code-block:: text
+
+   [INFO FLW-0090] before recovery: 56830 cells, SLVT 17261 (30.4%), LVT 4731 (8.3%), RVT 34838 (61.3%), Liberty leakage at TT 445.8 uW
+   [INFO FLW-0091] before recovery: SS setup 8.3 hold 24.6, FF setup 218.5 hold 3.7 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0117] 0 endpoints below the setup margin and 2 below the hold margin before recovery
+
+The walk back from the 8,881 register and macro clock pins found 2,081
+cells, exactly the drivers of the timer's clock nets. With the 455 dummy loads
+of the tree, which run vt 6 also keeps, that is 2,536 cells, the count of the
+list that runs vt 1 to 3 kept. The hold that vt 1 and vt 3 lost at endpoints
+with no swap on their data path is therefore not explained by swaps in the
+clock network, and its cause is still open. No chunk of runs vt 4 to 6 left
+an endpoint below its hold floor.
+
+4.1 Run vt 4
+------------
+
+Run vt 4 undid half of the suspect swaps a round for six rounds and then the
+whole chunk. Five of its chunks went back whole with one endpoint left below
+its floor, and pass 2 raised only 7,760 cells. The script was edited while the
+session was still reading it, and OpenROAD, which reads a script as it runs
+it, stopped after pass 2 with nothing written:
+
+.. code-block:: text
+
+   [INFO FLW-0094] pass 1: 15901 cells raised one step
+   [INFO FLW-0094] pass 2: 7760 cells raised one step
+   [ERROR STA-0341] incomplete command at end of file.
+
+Test runs are since made from a copy of the script. For setup, only the swaps
+on a path below the margin now count as suspects, and the last round undoes
+every suspect instead of the whole chunk.
+
+4.2 Run vt 5
+------------
+
+Run vt 5 (commit c6a8a42) finished. Every chunk became clean, and the wires,
+the router's markers in the database and the shift-mode hold were checked:
+
+.. code-block:: text
+
+   [INFO FLW-0094] pass 1: 19570 cells raised one step
+   [INFO FLW-0094] pass 2: 13128 cells raised one step
+   [INFO FLW-0101] slew and capacitance violations: 0 and 0 before, 0 and 0 after, slew limit 320 ps
+   [INFO FLW-0090] after recovery: 56830 cells, SLVT 1851 (3.3%), LVT 2853 (5.0%), RVT 52126 (91.7%), Liberty leakage at TT 233.1 uW
+   [INFO FLW-0091] after recovery, functional mode: SS setup 5.1 hold 24.6, FF setup 203.7 hold 3.7 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0097] wires before: 57906 routed nets, length 5953095, 0 router markers; after: 57906 routed nets, length 5953095, 0 router markers
+   [INFO FLW-0099] 19573 cells raised, no net routed again, master geometry equal for every swapped pair, 1946 s of passes
+   [INFO FLW-0091] shift mode before recovery: SS setup 6427.7 hold 51.3, FF setup 6600.8 hold 7.6 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0091] shift mode after recovery: SS setup 6382.5 hold 52.0, FF setup 6586.6 hold 8.8 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0115] shift hold kept at every endpoint with 19573 swaps
+
+It took 35 minutes, over the 30 that the stage is allowed, because every round
+was timed on a full update (about 15 s) and the late chunks of each pass
+needed up to eleven rounds. It also raised 248 of the tree's dummy loads
+(``clkload*``), whose pin capacitance is part of the tree's balance.
