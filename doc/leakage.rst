@@ -45,9 +45,10 @@ estimate. The standard-cell figures rest on the kit's characterised Liberty.
 4 What was not run
 ==================
 
-The recovery itself was run on the routed design (run vt 2, runs/runs.rst),
-and its log gives the Liberty leakage of the standard cells at TT without
-the workload's activity. The power check before and after it has not been
-run yet, so section 3 holds no figure. Leakage at SS and FF is not recorded,
+The recovery was run on the routed database of run eco 2 (run vt 6,
+runs/runs.rst), and its log gives the Liberty leakage of the standard cells
+at TT without the workload's activity, 445.8 uW before and 235.4 uW after.
+The power check before and after it has not been run to the end yet, so
+section 3 holds no figure. Leakage at SS and FF is not recorded,
 because the budget is set at the typical corner. The leakage of the SRAM
 macros is not judged against any limit.

@@ -527,6 +527,18 @@ standard-cell area without taps and macros.
      - 0 router markers, no wire changed
      - 8,567
      - vt_recovery.rst
+   * - vt 6
+     - 7
+     - recovery of commit 1f12949 on the routed database of eco 2: SLVT
+       30.4% to 3.6%, RVT 61.3% to 91.2%, Liberty leakage at TT 445.8 to
+       235.4 uW, shift hold kept; 20 minutes on 4 threads
+     - 5.1 (8.3 before)
+     - 0
+     - 3.7 (3.7 before)
+     - none
+     - 0 router markers, no wire changed
+     - 8,567
+     - vt_recovery.rst
    * - ci 1
      - 7
      - ``make ci`` timed by parts, and whole with the flow stages kept by

@@ -176,3 +176,94 @@ It took 35 minutes, over the 30 that the stage is allowed, because every round
 was timed on a full update (about 15 s) and the late chunks of each pass
 needed up to eleven rounds. It also raised 248 of the tree's dummy loads
 (``clkload*``), whose pin capacitance is part of the tree's balance.
+
+4.3 Run vt 6
+------------
+
+Run vt 6 (commit 1f12949) times the rounds that only undo swaps incrementally
+and the result of each chunk in full, undoes every suspect in the last of
+eight rounds, and keeps the dummy loads. It took 1,190 s from start to the
+written database, 1,019 s of them in the passes, and the shift session took
+under two minutes more. No full update disagreed with the incremental rounds
+before it (no chunk went back whole), and none of the 72 rounds found an
+endpoint below its hold floor.
+
+.. code-block:: text
+
+   [INFO FLW-0092] clock network: 2081 cells in the fan-in of 8881 register and macro clock pins, 0 more drivers and 455 other loads of clock nets, 2536 cells keep their flavour
+   [INFO FLW-0094] pass 1: 19341 cells raised one step
+   [INFO FLW-0094] pass 2: 12868 cells raised one step
+   [INFO FLW-0101] slew and capacitance violations: 0 and 0 before, 0 and 0 after, slew limit 320 ps
+   [INFO FLW-0090] after recovery: 56830 cells, SLVT 2049 (3.6%), LVT 2946 (5.2%), RVT 51835 (91.2%), Liberty leakage at TT 235.4 uW
+   [INFO FLW-0091] after recovery, functional mode: SS setup 5.1 hold 24.6, FF setup 204.0 hold 3.7 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0097] wires before: 57906 routed nets, length 5953095, 0 router markers; after: 57906 routed nets, length 5953095, 0 router markers
+   [INFO FLW-0099] 19344 cells raised, no net routed again, master geometry equal for every swapped pair, 1019 s of passes
+   [INFO FLW-0091] shift mode after recovery: SS setup 6382.4 hold 52.0, FF setup 6586.5 hold 8.8 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0115] shift hold kept at every endpoint with 19344 swaps
+
+Of the 19,344 cells raised, 12,865 went from SLVT to RVT, 2,347 from SLVT to
+LVT and 4,132 from LVT to RVT. scripts/vt_mix.py on the written DEF gives the
+same shares (PASS SLVT 3.6%, PASS RVT 91.2%). The figures before and after
+the two runs that finished are listed below, with Liberty leakage as the mean
+of each cell's TT leakage states, without the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - vt 5
+     - vt 6
+   * - SLVT cells
+     - 17,261 (30.4%)
+     - 1,851 (3.3%)
+     - 2,049 (3.6%)
+   * - LVT cells
+     - 4,731 (8.3%)
+     - 2,853 (5.0%)
+     - 2,946 (5.2%)
+   * - RVT cells
+     - 34,838 (61.3%)
+     - 52,126 (91.7%)
+     - 51,835 (91.2%)
+   * - Liberty leakage at TT (uW)
+     - 445.8
+     - 233.1 (-47.7%)
+     - 235.4 (-47.2%)
+   * - setup at SS, functional mode (ps)
+     - +8.3
+     - +5.1
+     - +5.1
+   * - hold at FF, ``scan_en`` free (ps)
+     - +3.7
+     - +3.7
+     - +3.7
+   * - hold at FF, shift mode (ps)
+     - +7.6
+     - +8.8
+     - +8.8
+   * - slew and capacitance violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+   * - routed nets and wire length (database units)
+     - 57,906 and 5,953,095
+     - unchanged
+     - unchanged
+   * - time on 4 threads
+     - none
+     - 35 min
+     - 20 min
+
+4.4 What was not checked
+------------------------
+
+The router's markers were counted in the database, which holds none after the
+ECO stage, since that stage writes its markers to a report. No detailed-route
+check, DRC deck or ``signoff run`` was run on the recovered database, so the
+claim that a swap changes no wire rests on the equal master geometry of every
+swapped pair and the equal wires of every net. The runs used the routed
+database of the earlier flow, because no routed database of the current flow
+with its designed clock tree existed in time, and the stage has not run
+through make on a full rebuild. The cause of the hold lost in runs vt 1 and
+vt 3 is still open.

@@ -40,8 +40,9 @@ wrote in run signoff 2.
 | clk_ctl mean against clk_pix mean | within 30 ps | 10.9 ps at SS (routed); designed tree 6.4 ps | signoff 2; grt clock 12 |
 | static IR drop per rail | at most 3% | VDD 2.59%, VSS 3.85% (sign-off); VDD 2.15%, VSS 2.43% with the table macro straps (own analysis, estimate) | signoff 2; ir 2 (1f3188a) |
 | power, sustained workload, TT | recorded | 69.7 mW (SRAM 44.9, clock 14.8) | signoff 2 |
-| SLVT share of placed cells | at most 35% | 30.8% | signoff 2, scripts/vt_mix.py |
-| RVT share of placed cells | at least 30% | 61.1% | signoff 2, scripts/vt_mix.py |
+| SLVT share of placed cells | at most 35% | 30.8% in signoff 2; 3.6% after the recovery on the routed database of eco 2 | signoff 2, vt 6, scripts/vt_mix.py |
+| RVT share of placed cells | at least 30% | 61.1% in signoff 2; 91.2% after the recovery | signoff 2, vt 6, scripts/vt_mix.py |
+| standard-cell leakage, Liberty at TT without activity | recorded | 445.8 uW before, 235.4 uW after the recovery | vt 6 (1f12949) |
 | starting utilization | 54% | 54.0% (56.8% routed) | signoff 2, scripts/utilization.py |
 | line and branch coverage | at least 90% | 99.2% and 98.1% | signoff 2 |
 | cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
@@ -103,8 +104,11 @@ Open (signoff/pending lists each miss with its figure):
 - VSS static drop: the table macro straps bring it to 2.43% in the project's
   own analysis (runs/floorplan_ir.rst), not yet in the sign-off check
 - the threshold-voltage recovery (flow/vt_recovery.tcl, runs/vt_recovery.rst)
-  has not finished on the routed design, so it is not in make's chain to the
-  views, and the leakage record (doc/leakage.rst) has no figures
+  is in make's chain between the ECO stage and the views; on the routed
+  database of eco 2 it raised 19,344 cells with setup at +5.1 ps and hold
+  unchanged in 20 minutes (run vt 6), but it has not yet run on the current
+  flow's routed design, and the leakage record (doc/leakage.rst) has no
+  power-check figures
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
@@ -148,7 +152,9 @@ serial order. The parallel order took 938 s from a clean clone of commit
 834a658 with an empty build folder, run at low priority beside an 8-thread
 flow run, so on an idle machine it should take less. `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
-extraction, GDS and the views: GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF and SDC), `signoff run` and the project's own checks; it takes about three
-hours on 8 threads. `make signoff SIGNOFF_ARGS=--record` also renews
+threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
+checks; it takes about three hours on 8 threads. `make leakage RUN=NAME` runs
+the power check before and after the recovery and writes the tables of the
+leakage record. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv.
