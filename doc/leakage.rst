@@ -40,15 +40,25 @@ estimate. The standard-cell figures rest on the kit's characterised Liberty.
 3 Results
 =========
 
+The figures below come from run vt 6, the recovery on the routed database of
+run eco 2, which is the earlier flow with one round of the routed ECO. The
+recovery took the standard-cell leakage on the workload from 336.4 uW to
+177.4 uW, and the block's power check from 69.18 mW to 68.65 mW. An SLVT
+cell leaked 18.8 nW on average before the recovery against 0.14 nW for an RVT
+cell, so the 2,049 SLVT cells left still give 94% of the standard-cell
+leakage. Most of them (1,863) are at the top level of the netlist, where the
+clock tree keeps its flavour.
+
 .. include:: leakage_tables.rst
 
 4 What was not run
 ==================
 
-The recovery was run on the routed database of run eco 2 (run vt 6,
-runs/runs.rst), and its log gives the Liberty leakage of the standard cells
-at TT without the workload's activity, 445.8 uW before and 235.4 uW after.
-The power check before and after it has not been run to the end yet, so
-section 3 holds no figure. Leakage at SS and FF is not recorded,
-because the budget is set at the typical corner. The leakage of the SRAM
-macros is not judged against any limit.
+The recovery's own log gives the Liberty leakage of the standard cells at TT
+as the plain mean of each cell's leakage states, without the workload's
+activity: 445.8 uW before and 235.4 uW after. The routed database of the
+current flow, with its designed clock tree, has not been through the
+recovery or the power check, so the figures above will change with it.
+Leakage at SS and FF is not recorded, because the budget is set at the
+typical corner. The leakage of the SRAM macros is not judged against any
+limit.

@@ -531,7 +531,9 @@ standard-cell area without taps and macros.
      - 7
      - recovery of commit 1f12949 on the routed database of eco 2: SLVT
        30.4% to 3.6%, RVT 61.3% to 91.2%, Liberty leakage at TT 445.8 to
-       235.4 uW, shift hold kept; 20 minutes on 4 threads
+       235.4 uW, shift hold kept; 20 minutes on 4 threads; the power check
+       gave standard-cell leakage on the workload of 336.4 to 177.4 uW and
+       69.18 to 68.65 mW in all
      - 5.1 (8.3 before)
      - 0
      - 3.7 (3.7 before)

@@ -255,7 +255,25 @@ of each cell's TT leakage states, without the workload's activity.
      - 35 min
      - 20 min
 
-4.4 What was not checked
+4.4 Power check before and after
+--------------------------------
+
+The sign-off power check ran on the ECO database (``-D database=6_eco``) and
+on the database of vt 6, each with its own output folder, as ``make leakage``
+runs it, and ``scripts/leakage_record.py`` wrote the tables of the gauze_pdc
+leakage record from the two. The script was first seen to stop on a folder
+without a power report.
+
+.. code-block:: text
+
+   6_eco:    PASS  power  4 of 4 items passed, 350 s    figures: power_mw=69.18
+   6_final:  PASS  power  4 of 4 items passed, 347 s    figures: power_mw=68.65
+
+On the sustained workload at TT the standard-cell leakage fell from 336.4 uW
+to 177.4 uW (-47.3%). The SRAM leakage, an estimate from the typical-only
+macro views, stayed at 1,031.2 uW.
+
+4.5 What was not checked
 ------------------------
 
 The router's markers were counted in the database, which holds none after the

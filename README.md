@@ -42,7 +42,7 @@ wrote in run signoff 2.
 | power, sustained workload, TT | recorded | 69.7 mW (SRAM 44.9, clock 14.8) | signoff 2 |
 | SLVT share of placed cells | at most 35% | 30.8% in signoff 2; 3.6% after the recovery on the routed database of eco 2 | signoff 2, vt 6, scripts/vt_mix.py |
 | RVT share of placed cells | at least 30% | 61.1% in signoff 2; 91.2% after the recovery | signoff 2, vt 6, scripts/vt_mix.py |
-| standard-cell leakage, Liberty at TT without activity | recorded | 445.8 uW before, 235.4 uW after the recovery | vt 6 (1f12949) |
+| standard-cell leakage at TT, sustained workload | recorded | 336.4 uW before, 177.4 uW after the recovery (doc/leakage.rst) | vt 6 (1f12949), power check on 6_eco and 6_final |
 | starting utilization | 54% | 54.0% (56.8% routed) | signoff 2, scripts/utilization.py |
 | line and branch coverage | at least 90% | 99.2% and 98.1% | signoff 2 |
 | cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
@@ -107,8 +107,8 @@ Open (signoff/pending lists each miss with its figure):
   is in make's chain between the ECO stage and the views; on the routed
   database of eco 2 it raised 19,344 cells with setup at +5.1 ps and hold
   unchanged in 20 minutes (run vt 6), but it has not yet run on the current
-  flow's routed design, and the leakage record (doc/leakage.rst) has no
-  power-check figures
+  flow's routed design, so the leakage record (doc/leakage.rst) holds the
+  figures of the earlier flow
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
