@@ -201,6 +201,13 @@ endpoint below its hold floor.
    [INFO FLW-0091] shift mode after recovery: SS setup 6382.4 hold 52.0, FF setup 6586.5 hold 8.8 ps, 0 slew and 0 capacitance violations
    [INFO FLW-0115] shift hold kept at every endpoint with 19344 swaps
 
+The shift session was seen to stop with exit code 1 on a swap list that
+gives a cell a master that the ECO database does not hold:
+
+.. code-block:: text
+
+   [ERROR FLW-0112] swap list names clkload1 as CKINVDCx8_ASAP7_75t_R, which the ECO database does not hold
+
 Of the 19,344 cells raised, 12,865 went from SLVT to RVT, 2,347 from SLVT to
 LVT and 4,132 from LVT to RVT. scripts/vt_mix.py on the written DEF gives the
 same shares (PASS SLVT 3.6%, PASS RVT 91.2%). The figures before and after
@@ -278,10 +285,13 @@ macro views, stayed at 1,031.2 uW.
 
 The router's markers were counted in the database, which holds none after the
 ECO stage, since that stage writes its markers to a report. No detailed-route
-check, DRC deck or ``signoff run`` was run on the recovered database, so the
-claim that a swap changes no wire rests on the equal master geometry of every
-swapped pair and the equal wires of every net. The runs used the routed
-database of the earlier flow, because no routed database of the current flow
-with its designed clock tree existed in time, and the stage has not run
-through make on a full rebuild. The cause of the hold lost in runs vt 1 and
-vt 3 is still open.
+check, DRC deck or sign-off timing check was run on the recovered database,
+only the power check, so the claim that a swap changes no wire rests on the
+equal master geometry of every swapped pair and the equal wires of every net.
+The errors of the recover step (a changed wire, an endpoint below its floor
+after a chunk or after the last pass, more slew or capacitance violations)
+never fired and were not seen to fire on a bad input. The runs used the
+routed database of the earlier flow, because no routed database of the
+current flow with its designed clock tree existed in time, and the stage has
+not run in a full rebuild. The cause of the hold lost in runs vt 1 and vt 3
+is still open.
