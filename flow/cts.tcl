@@ -70,6 +70,7 @@ check_placement -verbose
 check_macros
 global_connect
 check_supplies
+check_net_names
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

@@ -49,7 +49,7 @@ report_clock_figures $build_dir/5_1_grt.clock.txt
 report_stage $build_dir/5_1_grt
 
 # Layers of the clock trunks and the first H-tree levels, planned on M6 and M7
-report_wire_length -net [get_nets {clk_pix_trunk_* clk_ctl_trunk_* clk_pix_h1 clk_pix_h2_*}] \
+report_wire_length -net [get_nets {clk_pix_trunk_* clk_ctl_trunk_* clk_pix_h1_out clk_pix_h2_*}] \
     -global_route -verbose -file $build_dir/5_1_grt.clock_layers.txt
 
 # ----------------------------------------------------------------------

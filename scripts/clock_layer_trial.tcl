@@ -48,15 +48,15 @@ set_kit_rc
 
 set block [ord::get_db_block]
 set tree_groups {
-    trunk      {^clk_pix_trunk_[0-9]+$}
-    h1         {^clk_pix_h1$}
-    h2         {^clk_pix_h2_[0-9]+$}
-    h3         {^clk_pix_h3_[0-9]+$}
-    tap        {^clk_pix_tap_[0-9]+$}
-    sram_head  {^sram_clock_[0-9]+_head$}
+    trunk      {^clk_pix_trunk_[0-9]+(_out)?$}
+    h1         {^clk_pix_h1(_out)?$}
+    h2         {^clk_pix_h2_[0-9]+(_out)?$}
+    h3         {^clk_pix_h3_[0-9]+(_out)?$}
+    tap        {^clk_pix_tap_[0-9]+(_out)?$}
+    sram_head  {^sram_clock_[0-9]+_head(_out)?$}
     sram_pin   {^sram_clock_[0-9]+$}
     ctl_trunk  {^clk_ctl_(trunk|delay)_[0-9]+$}
-    ctl_tap    {^clk_ctl_tap$}
+    ctl_tap    {^clk_ctl_tap(_out)?$}
 }
 set group_nets {}
 foreach net [$block getNets] {
@@ -239,7 +239,7 @@ proc output_spread {pattern} {
     return $arrivals
 }
 puts $summary ""
-foreach {label pattern} [list "tap outputs" {^clk_pix_tap_[0-9]+$} "clk_pix_h3 outputs" {^clk_pix_h3_[0-9]+$}] {
+foreach {label pattern} [list "tap outputs" {^clk_pix_tap_[0-9]+(_out)?$} "clk_pix_h3 outputs" {^clk_pix_h3_[0-9]+(_out)?$}] {
     dict for {corner arrivals} [output_spread $pattern] {
         puts $summary [format "%-6s %-22s %4d  %7.1f to %7.1f ps" $corner $label [llength $arrivals] \
             [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

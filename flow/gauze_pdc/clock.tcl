@@ -47,7 +47,13 @@ proc place_cell {master_name name x y} {
     return $inst
 }
 
+# A net named as an instance has its SPEF nodes (name:index) read back as
+# pins of that instance, and loses its parasitics. A net that would take
+# the name of the buffer driving it is named after its output instead.
 proc clock_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        set name ${name}_out
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     return $net

@@ -72,3 +72,20 @@ proc check_supplies {} {
         }
     }
 }
+
+# SPEF names an internal node net:index, and a reader that finds an
+# instance of that name takes the node for one of its pins, so such a net
+# is read without its parasitics
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set clashes 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            utl::warn FLW 130 "net [$net getName] has the name of an instance"
+            incr clashes
+        }
+    }
+    if {$clashes} {
+        utl::error FLW 131 "$clashes nets named as instances"
+    }
+}
