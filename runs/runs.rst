@@ -718,6 +718,25 @@ standard-cell area without taps and macros.
      - not routed
      - not recorded
      - none
+   * - rebuild 12
+     - 7
+     - ``make signoff`` from a clean checkout of commit a3c1c65 (enable
+       tree), stopped in the first ECO round: placement +2.0 ps; clock stage
+       290.2 ps mean and 317.9 ps latest insertion, 56.5 ps skew, 28.8 ps
+       register spread at SS (22.1 ps at FF), SRAM lead 8.1 to 19.5 ps;
+       global route -86.2 ps and -12.0 ps before repair, -15.2 ps and
+       +2.0 ps after two rounds; detailed route in 25 minutes with no
+       marker. The extraction read back 134 tree nets without their
+       parasitics (STA-1652), because they had the names of their buffers,
+       so its routed figures (-24.7 ps setup, -35.5 ps hold) are not
+       trusted and the run was stopped.
+     - -15.2 at global route after repair
+     - -42.8
+     - 2.0 at global route
+     - 0
+     - 0
+     - not recorded
+     - none
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
