@@ -7,7 +7,9 @@ Flow checks: bad inputs
 
 The floorplan and placement stages stop on four faults: a name in the SDC that
 matches nothing, an endpoint or register that the SDC leaves untimed, an
-illegal macro placement and an unconnected supply. Each check was run once on
+illegal macro placement and an unconnected supply. The clock stage also stops
+on a net that has the name of an instance, since the SPEF reader takes the
+net's internal nodes for pins of that instance. Each check was run once on
 a bad input made from the placed database of place 3, in a separate OpenROAD
 session, and each stopped the session.
 
@@ -34,6 +36,11 @@ The inputs and the lines that the checks printed are listed below.
    * - supplies
      - the VDD pin of one standard cell disconnected
      - ``[ERROR FLW-0026] 1 supply pins unconnected``
+   * - net names
+     - the clock-stage database of run rebuild 12, whose tree nets had the
+       names of their buffers
+     - ``[WARNING FLW-0130] net clk_ctl_delay_8 has the name of an instance``,
+       then ``[ERROR FLW-0131] 134 nets named as instances``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check
