@@ -10,6 +10,9 @@ source flow/lib/clocks.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 set_thread_count $threads
 suppress_message STA 1212
 
