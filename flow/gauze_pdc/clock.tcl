@@ -587,28 +587,10 @@ proc report_arrival_sizes {id kind figures targets group_of counts} {
         [dict map {group corners} $targets {dict map {corner target} $corners {format %.1f $target}}]]
 }
 
-# Taps and then leaf drivers are sized by the clock arrival at their
-# outputs, so that each makes up for the tree and the wire in front of
-# it. The taps aim at the median arrival of the full-size tap buffers,
-# so that a light tap or one beside the macro row, whose input net comes
-# from a level earlier, gets a smaller buffer. The leaf drivers of a
-# clock aim at one arrival, which nine in ten of them can reach.
+# The leaf drivers are sized first, behind full-size taps, by the clock
+# arrival at their outputs. The leaf drivers of a clock aim at one
+# arrival, which nine in ten of them can reach.
 set_propagated_clock [all_clocks]
-
-set choices {}
-set group_of {}
-foreach tap $taps {
-    dict set choices $tap $tap_sizes
-    dict set group_of $tap clk_pix
-}
-set tap_figures [measure_sizes $choices output_arrival]
-set tap_targets {}
-foreach corner [dict keys [dict get $tap_figures [lindex $taps 0] $tree_buffer]] {
-    set full_size [lsort -real [lmap tap $taps {dict get $tap_figures $tap $tree_buffer $corner}]]
-    dict set tap_targets clk_pix $corner [lindex $full_size [expr {[llength $full_size] / 2}]]
-}
-set counts [apply_sizes $tap_figures [list arrival_error $tap_targets $group_of]]
-report_arrival_sizes 68 taps $tap_figures $tap_targets $group_of $counts
 
 set choices {}
 set group_of {}
@@ -621,8 +603,208 @@ set leaf_targets [reach_targets $leaf_figures $group_of]
 set counts [apply_sizes $leaf_figures [list arrival_error $leaf_targets $group_of]]
 report_arrival_sizes 67 "leaf drivers" $leaf_figures $leaf_targets $group_of $counts
 
-detailed_placement -max_displacement {3000 400}
-estimate_parasitics -placement
+# The taps are measured once the leaf drivers load them as they will
+# stay, since a DC gate has almost three times the clock pin of the
+# first gate size. A tap is measured by the mean arrival at the outputs
+# of its leaf drivers, because a small tap also slows them through its
+# slew. The taps go back to full size until the balancing below.
+set tap_loads {}
+foreach tap $taps {
+    dict set tap_loads $tap [lmap sink [net_sinks [[clock_output $tap] getNet]] {[lindex $sink 0] getInst}]
+}
+
+proc load_arrival {tap} {
+    set sums {}
+    set loads [dict get $::tap_loads $tap]
+    foreach leaf $loads {
+        dict for {corner arrival} [output_arrival $leaf] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
+        }
+    }
+    return [dict map {corner sum} $sums {expr {$sum / [llength $loads]}}]
+}
+
+set choices {}
+foreach tap $taps {
+    dict set choices $tap $tap_sizes
+}
+set tap_figures [measure_sizes $choices load_arrival]
+foreach tap $taps {
+    $tap swapMaster [[ord::get_db] findMaster $tree_buffer]
+}
+
+# ----------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------
+
+# The sizes above are each chosen in one pass, on loads and positions
+# that change afterwards, so taps and leaf drivers are then chosen
+# together, a tap at a time, on the register arrivals themselves. A size
+# change is predicted from the measured sizes, offset so that the
+# present size gives the present arrival and slew. Each tap takes the size that
+# lets its leaf drivers bring their earliest and latest registers
+# nearest the register mean, at the worse corner and the worst leaf
+# driver. A tap moves at most tap_steps sizes a round, since the sizes
+# of its leaf drivers were measured behind a full-size tap. Each round
+# is legalized and timed again, and the round with the smallest spread
+# is kept.
+set balance_rounds 4
+set tap_steps      2
+
+set leaf_pins {}
+foreach leaf $pixel_leaves {
+    dict set leaf_pins $leaf [lmap sink [net_sinks [[clock_output $leaf] getNet]] {pin_name [lindex $sink 0]}]
+}
+
+# Sets ::windows (leaf -> corner -> {earliest latest}), ::register_mean
+# (corner -> mean) and ::leaf_now, the present figures of each leaf
+# driver. Returns the register spread from the mean at the worse corner.
+proc measure_balance {} {
+    set ::windows {}
+    set sums {}
+    set count 0
+    dict for {leaf pins} $::leaf_pins {
+        set window {}
+        foreach pin $pins {
+            dict for {corner arrival} [clock_pin_arrival $pin] {
+                dict set sums $corner [expr {($count ? [dict get $sums $corner] : 0.0) + $arrival}]
+                if {![dict exists $window $corner]} {
+                    dict set window $corner [list $arrival $arrival]
+                }
+                lassign [dict get $window $corner] low high
+                dict set window $corner [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+            }
+            incr count
+        }
+        dict set ::windows $leaf $window
+    }
+    set ::register_mean [dict map {corner sum} $sums {expr {$sum / $count}}]
+    set spread 0.0
+    set ::worst_leaf ""
+    dict for {leaf window} $::windows {
+        dict for {corner bounds} $window {
+            set mean [dict get $::register_mean $corner]
+            set offset [expr {max($mean - [lindex $bounds 0], [lindex $bounds 1] - $mean)}]
+            if {$offset > $spread} {
+                set spread $offset
+                set ::worst_leaf [format "%s %s %s %.1f to %.1f" [$leaf getName] [[$leaf getMaster] getName] \
+                    $corner [expr {[lindex $bounds 0] - $mean}] [expr {[lindex $bounds 1] - $mean}]]
+            }
+        }
+    }
+    set ::leaf_now {}
+    foreach leaf [dict keys $::leaf_pins] {
+        dict set ::leaf_now $leaf [output_timing $leaf]
+    }
+    return $spread
+}
+
+# Size of LEAF and its error when its tap output moves by SHIFT (corner
+# -> ps). Sizes whose slew would pass leaf_slew are left out, unless all
+# would, and then the one of least slew is taken.
+proc leaf_choice {leaf shift} {
+    set figures [dict get $::leaf_figures $leaf]
+    set now     [dict get $::leaf_now $leaf]
+    set present [dict get $figures [[$leaf getMaster] getName]]
+    set best ""
+    set best_error 1e9
+    set least ""
+    set least_slew 1e9
+    dict for {master_name figure} $figures {
+        set slew [expr {[dict get $figure slew] - [dict get $present slew] + [dict get $now slew]}]
+        if {$slew < $least_slew} {
+            set least $master_name
+            set least_slew $slew
+        }
+        if {$slew > $::leaf_slew} {
+            continue
+        }
+        set error 0.0
+        dict for {corner bounds} [dict get $::windows $leaf] {
+            set move [expr {[dict get $shift $corner] + [dict get $figure $corner] - [dict get $present $corner]}]
+            set mean [dict get $::register_mean $corner]
+            set error [expr {max($error, abs([lindex $bounds 0] + $move - $mean), abs([lindex $bounds 1] + $move - $mean))}]
+        }
+        if {$error < $best_error} {
+            set best $master_name
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        return [list $least 1e9]
+    }
+    return [list $best $best_error]
+}
+
+proc balance_taps {} {
+    dict for {tap loads} $::tap_loads {
+        set figures [dict get $::tap_figures $tap]
+        set present_name [[$tap getMaster] getName]
+        set present [dict get $figures $present_name]
+        set best ""
+        set best_cost {1e9 1e9}
+        dict for {master_name figure} $figures {
+            set steps [expr {abs([lsearch $::tap_sizes $master_name] - [lsearch $::tap_sizes $present_name])}]
+            if {$steps > $::tap_steps} {
+                continue
+            }
+            set shift [dict map {corner arrival} $figure {expr {$arrival - [dict get $present $corner]}}]
+            set worst 0.0
+            set total 0.0
+            set sizes {}
+            foreach leaf $loads {
+                lassign [leaf_choice $leaf $shift] leaf_master error
+                set worst [expr {max($worst, $error)}]
+                set total [expr {$total + $error}]
+                lappend sizes $leaf $leaf_master
+            }
+            if {$worst < [lindex $best_cost 0] - 0.5 ||
+                ($worst < [lindex $best_cost 0] + 0.5 && $total < [lindex $best_cost 1])} {
+                set best [list $master_name $sizes]
+                set best_cost [list $worst $total]
+            }
+        }
+        lassign $best master_name sizes
+        $tap swapMaster [[ord::get_db] findMaster $master_name]
+        foreach {leaf leaf_master} $sizes {
+            $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+        }
+    }
+}
+
+proc tree_masters {} {
+    set masters {}
+    foreach inst [concat [dict keys $::tap_loads] [dict keys $::leaf_pins]] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set best_spread 1e9
+for {set round 0} {1} {incr round} {
+    detailed_placement -max_displacement {3000 400}
+    estimate_parasitics -placement
+    set spread [measure_balance]
+    utl::info FLW 63 [format "balance round %d: register spread %.1f ps, mean %s, worst %s" $round $spread \
+        [dict map {corner mean} $register_mean {format %.1f $mean}] $worst_leaf]
+    if {$spread < $best_spread} {
+        set best_spread $spread
+        set best_round $round
+        set best_masters [tree_masters]
+    }
+    if {$round == $balance_rounds} {
+        break
+    }
+    balance_taps
+}
+if {$best_round != $balance_rounds} {
+    dict for {inst master_name} $best_masters {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    detailed_placement -max_displacement {3000 400}
+    estimate_parasitics -placement
+}
+utl::info FLW 64 [format "balance keeps round %d, register spread %.1f ps" $best_round $best_spread]
 
 # ----------------------------------------------------------------------
 # SRAM lead
