@@ -25,7 +25,12 @@ set buffer_sizes {
     BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL     BUFx8_ASAP7_75t_SL      BUFx10_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
+
+# A tap beside the macro row with one or two light leaf drivers comes
+# out early even on the smallest buffer, whose delay hardly changes at
+# so light a load. The delay cells are offered to the taps for them.
 set tap_sizes {
+    HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R     HB2xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL      BUFx4_ASAP7_75t_SL      BUFx6f_ASAP7_75t_SL
     BUFx8_ASAP7_75t_SL  BUFx10_ASAP7_75t_SL     BUFx12f_ASAP7_75t_SL    BUFx16f_ASAP7_75t_SL
     BUFx24_ASAP7_75t_SL
@@ -649,7 +654,7 @@ foreach tap $taps {
 # is legalized and timed again, and the round with the smallest spread
 # is kept.
 set balance_rounds 4
-set tap_steps      2
+set tap_steps      4
 
 set leaf_pins {}
 foreach leaf $pixel_leaves {
