@@ -618,6 +618,8 @@ foreach tap $taps {
     dict set tap_loads $tap [lmap sink [net_sinks [[clock_output $tap] getNet]] {[lindex $sink 0] getInst}]
 }
 
+# Mean arrival at the leaf outputs at each corner, and the slew at SS at
+# the tap output (key slew)
 proc load_arrival {tap} {
     set sums {}
     set loads [dict get $::tap_loads $tap]
@@ -626,7 +628,10 @@ proc load_arrival {tap} {
             dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
         }
     }
-    return [dict map {corner sum} $sums {expr {$sum / [llength $loads]}}]
+    set figure [dict map {corner sum} $sums {expr {$sum / [llength $loads]}}]
+    set vertex [lindex [[sta::find_pin [pin_name [clock_output $tap]]] vertices] 0]
+    dict set figure slew [sta::time_sta_ui [$vertex slew rise max]]
+    return $figure
 }
 
 set choices {}
@@ -636,6 +641,43 @@ foreach tap $taps {
 set tap_figures [measure_sizes $choices load_arrival]
 foreach tap $taps {
     $tap swapMaster [[ord::get_db] findMaster $tree_buffer]
+}
+
+# The level 3 outputs differ by up to 20 ps, since the strip taps put
+# 100 um of wire on one side of each level 2 net and the level 3 nets
+# carry 6 to 17 taps. The level 3 buffers are measured by the mean
+# arrival at their band taps, and sized with the taps below.
+set level_3_sizes {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set level_3_taps {}
+foreach buffer $level_3 {
+    set below {}
+    foreach sink [net_sinks [[clock_output $buffer] getNet]] {
+        set inst [[lindex $sink 0] getInst]
+        if {$inst in $taps} {
+            lappend below $inst
+        }
+    }
+    dict set level_3_taps $buffer $below
+}
+
+proc taps_arrival {buffer} {
+    set sums {}
+    set below [dict get $::level_3_taps $buffer]
+    foreach tap $below {
+        dict for {corner arrival} [output_arrival $tap] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
+        }
+    }
+    return [dict map {corner sum} $sums {expr {$sum / [llength $below]}}]
+}
+
+set choices {}
+foreach buffer $level_3 {
+    dict set choices $buffer $level_3_sizes
+}
+set level_3_figures [measure_sizes $choices taps_arrival]
+foreach buffer $level_3 {
+    $buffer swapMaster [[ord::get_db] findMaster $tree_buffer]
 }
 
 # ----------------------------------------------------------------------
@@ -649,12 +691,13 @@ foreach tap $taps {
 # present size gives the present arrival and slew. Each tap takes the size that
 # lets its leaf drivers bring their earliest and latest registers
 # nearest the register mean, at the worse corner and the worst leaf
-# driver. A tap moves at most tap_steps sizes a round, since the sizes
-# of its leaf drivers were measured behind a full-size tap. Each round
+# driver. A tap moves at most tap_steps sizes a round, and to no size
+# whose slew passed leaf_slew when it was measured, since the sizes of
+# its leaf drivers were measured behind a full-size tap. Each round
 # is legalized and timed again, and the round with the smallest spread
 # is kept.
 set balance_rounds 4
-set tap_steps      4
+set tap_steps      6
 
 set leaf_pins {}
 foreach leaf $pixel_leaves {
@@ -741,6 +784,46 @@ proc leaf_choice {leaf shift} {
     return [list $best $best_error]
 }
 
+# Moves each level 3 buffer to the size that brings the mean of the
+# register windows below it nearest the register mean, and sets
+# ::upstream (tap -> corner -> ps), the shift that each tap then sees
+proc balance_level_3 {} {
+    set ::upstream {}
+    dict for {buffer below} $::level_3_taps {
+        set sums {}
+        set count 0
+        foreach tap $below {
+            foreach leaf [dict get $::tap_loads $tap] {
+                dict for {corner bounds} [dict get $::windows $leaf] {
+                    set centre [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0 - [dict get $::register_mean $corner]}]
+                    dict set sums $corner [expr {($count ? [dict get $sums $corner] : 0.0) + $centre}]
+                }
+                incr count
+            }
+        }
+        set figures [dict get $::level_3_figures $buffer]
+        set present [dict get $figures [[$buffer getMaster] getName]]
+        set best ""
+        set best_error 1e9
+        dict for {master_name figure} $figures {
+            set error 0.0
+            dict for {corner sum} $sums {
+                set move [expr {[dict get $figure $corner] - [dict get $present $corner]}]
+                set error [expr {max($error, abs($sum / $count + $move))}]
+            }
+            if {$error < $best_error} {
+                set best $master_name
+                set best_error $error
+            }
+        }
+        set move [dict map {corner arrival} [dict get $figures $best] {expr {$arrival - [dict get $present $corner]}}]
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        foreach tap $below {
+            dict set ::upstream $tap $move
+        }
+    }
+}
+
 proc balance_taps {} {
     dict for {tap loads} $::tap_loads {
         set figures [dict get $::tap_figures $tap]
@@ -750,10 +833,14 @@ proc balance_taps {} {
         set best_cost {1e9 1e9}
         dict for {master_name figure} $figures {
             set steps [expr {abs([lsearch $::tap_sizes $master_name] - [lsearch $::tap_sizes $present_name])}]
-            if {$steps > $::tap_steps} {
+            if {$steps > $::tap_steps || [dict get $figure slew] > $::leaf_slew} {
                 continue
             }
-            set shift [dict map {corner arrival} $figure {expr {$arrival - [dict get $present $corner]}}]
+            set shift {}
+            foreach corner [dict keys $::register_mean] {
+                dict set shift $corner [expr {[dict get $figure $corner] - [dict get $present $corner] +
+                    ([dict exists $::upstream $tap] ? [dict get $::upstream $tap $corner] : 0.0)}]
+            }
             set worst 0.0
             set total 0.0
             set sizes {}
@@ -779,7 +866,7 @@ proc balance_taps {} {
 
 proc tree_masters {} {
     set masters {}
-    foreach inst [concat [dict keys $::tap_loads] [dict keys $::leaf_pins]] {
+    foreach inst [concat $::level_3 [dict keys $::tap_loads] [dict keys $::leaf_pins]] {
         dict set masters $inst [[$inst getMaster] getName]
     }
     return $masters
@@ -800,6 +887,7 @@ for {set round 0} {1} {incr round} {
     if {$round == $balance_rounds} {
         break
     }
+    balance_level_3
     balance_taps
 }
 if {$best_round != $balance_rounds} {
