@@ -691,13 +691,12 @@ foreach buffer $level_3 {
 # present size gives the present arrival and slew. Each tap takes the size that
 # lets its leaf drivers bring their earliest and latest registers
 # nearest the register mean, at the worse corner and the worst leaf
-# driver. A tap moves at most tap_steps sizes a round, and to no size
-# whose slew passed leaf_slew when it was measured, since the sizes of
-# its leaf drivers were measured behind a full-size tap. Each round
+# driver. A tap takes no size whose slew passed leaf_slew when it was
+# measured, since the sizes of its leaf drivers were measured behind a
+# full-size tap. Each round
 # is legalized and timed again, and the round with the smallest spread
 # is kept.
 set balance_rounds 4
-set tap_steps      6
 
 set leaf_pins {}
 foreach leaf $pixel_leaves {
@@ -827,13 +826,11 @@ proc balance_level_3 {} {
 proc balance_taps {} {
     dict for {tap loads} $::tap_loads {
         set figures [dict get $::tap_figures $tap]
-        set present_name [[$tap getMaster] getName]
-        set present [dict get $figures $present_name]
+        set present [dict get $figures [[$tap getMaster] getName]]
         set best ""
         set best_cost {1e9 1e9}
         dict for {master_name figure} $figures {
-            set steps [expr {abs([lsearch $::tap_sizes $master_name] - [lsearch $::tap_sizes $present_name])}]
-            if {$steps > $::tap_steps || [dict get $figure slew] > $::leaf_slew} {
+            if {[dict get $figure slew] > $::leaf_slew} {
                 continue
             }
             set shift {}
