@@ -1004,14 +1004,15 @@ then as measured in run cts 10 with placement parasitics.
      - 32
      - 48.4
    * - H-tree level 3
-     - ``BUFx24_ASAP7_75t_SL``
+     - ``BUFx10`` to ``BUFx24`` SLVT, sized with the taps below
      - W/8, 3W/8, 5W/8, 7W/8, mid-height
      - unbuffered H of 2 x H/4 and 4 x W/16
      - 4 tap points
      - 35
      - 35.5
    * - tap
-     - ``BUFx2`` to ``BUFx24`` SLVT, sized by arrival
+     - ``HB2xp67`` to ``HB4xp67`` RVT or ``BUFx2`` to ``BUFx24`` SLVT, sized
+       with its leaf drivers
      - tap point
      - net to at most 16 leaf drivers
      - leaf drivers
@@ -1041,15 +1042,31 @@ channels. Their leaf drivers get tap buffers of their own at the centre of each
 group, which hang on the input net of the nearest level 3 buffer, since their
 wire up the strip takes about as long as a level.
 
-The taps and then the leaf drivers are sized by the clock arrival at their
-outputs, so that each makes up for the tree and the wire in front of it. The
-taps aim at the median arrival of the full-size tap buffers, so that a light
-tap, or a strip tap whose input net comes from a level earlier, gets a smaller
-buffer. The leaf drivers of a clock aim at the arrival that nine in ten of them
-can reach with at most 80 ps of slew at SS, which keeps the register clock pins
-under 60 ps at TT, and the last tenth drive as fast as they can. A common
-arrival that every leaf driver must reach would let one far group slow all the
-others onto their weakest cells.
+The leaf drivers are sized first, behind full-size taps, by the clock arrival
+at their outputs. The leaf drivers of a clock aim at the arrival that nine in
+ten of them can reach with at most 80 ps of slew at SS, which keeps the
+register clock pins under 60 ps at TT, and the last tenth drive as fast as
+they can. A common arrival that every leaf driver must reach would let one far
+group slow all the others onto their weakest cells. The taps are then
+measured in every size with the leaf drivers in place, by the mean arrival at
+the outputs of their leaf drivers, so that the slew of a small tap counts,
+and the level 3 buffers by the mean arrival at their taps.
+
+These first sizes rest on loads and positions that change afterwards, so the
+tree is then balanced on the register arrivals themselves, in four rounds.
+Each round legalizes the tree, times it and reads every register clock pin.
+Each level 3 buffer takes the size that brings the mean of the registers below
+it nearest the register mean. Each tap then takes the size, together with the
+sizes of its leaf drivers, that brings the earliest and latest register of
+every leaf driver nearest the register mean, at the worse of SS and FF and
+for the worst leaf driver of the tap. A size change is predicted from the
+measured sizes, offset so that the present size gives the present arrival.
+A tap takes no size whose slew passed 80 ps when it was measured, because the
+leaf driver sizes were measured behind full-size taps and do not hold behind a
+slow edge. The round with the least register spread is kept. A strip tap with
+one or two light leaf drivers needs more delay than any buffer gives at so
+light a load, so the taps are also offered the RVT delay cells ``HB2xp67`` to
+``HB4xp67``.
 
 The tree is held to the targets below at every corner. They are measured by the
 project's clock script over all register and macro clock pins.
@@ -1080,14 +1097,17 @@ and level 2 rows are slower than planned, because the trunk and level 1 end in
 slews of about 90 ps (section 9.2).
 
 The register spread is shared out over the parts of the tree that differ from
-one register to the next. The H-tree is symmetric, and the legalizer moved its
-buffers by up to 4.8 um in run cts 10. The taps are
-sized to within a few ps of one another, so the spread comes from the leaf
-level: the nearest size of a leaf driver to the common arrival (up to 5 ps),
-the leaf wire (up to 5 ps), and the few leaf drivers that no size brings to
-the common arrival, such as a single register in a pin channel. A register
-25 ps late and an SRAM clock pin 30 ps early use 55 ps of the 80 ps skew
-budget.
+one register to the next. The legalizer moved the H-tree buffers by up to
+9.4 um in run cts 17. The level 3 outputs differ by up to 20 ps before the
+level 3 buffers are sized (run cts 14), because the strip taps put about
+100 um of wire on one side of each level 2 net and the level 3 nets carry 6
+to 17 taps. Below them the spread comes from the nearest size of a leaf
+driver and its tap to the register mean (up to 5 ps), the leaf wire, which
+spreads the registers of one leaf driver by up to 10 ps, and the strip taps,
+which hang a level earlier. A strip tap whose leaf drivers want different
+delays cannot serve them all, and in run cts 17 three such taps left about
+100 registers up to 29 ps before the mean at SS. A register 25 ps late and an
+SRAM clock pin 30 ps early use 55 ps of the 80 ps skew budget.
 
 The FF delay of the cells is 0.65 of their SS delay for ``BUFx24_ASAP7_75t_SL``
 and 0.52 to 0.63 for the smaller buffers and the SLVT gates, while the wire

@@ -361,17 +361,323 @@ buffers, more than twice the 766 of run cts 3, as the review of the plan
 expected for paths between tap cells (row C5). The clock figures after repair
 were those of cts 10 within 1 ps.
 
-6 Open
+6 Register spread
+=================
+
+6.1 Cause
+---------
+
+Run route 10 took the clock stage of commit 0fcbc67 to 289.3 ps mean and
+327.1 ps latest insertion, 82.5 ps of skew and 44.7 ps of register spread at
+SS, and 26.8 ps of spread at FF. Run cts 12 rebuilt that tree on the same
+placement with the stage of commit a0643dc, stopped after the tree, and gave
+the same figures within 0.6 ps. A script of the session walked each register
+clock pin back to its leaf driver and tap. The latest and earliest groups at
+SS were these, with the arrivals at the tap output, the leaf output and the
+registers:
+
+.. code-block:: text
+
+   [INFO FLW-0068] taps ..., within 22.5 ps of clk_pix {SS 238.9 FF 172.9}
+   [INFO FLW-0070] SS tap outputs 212.5 to 272.8 ps
+
+   line_buffer/hold[0].hold_gate.gate  ICGx5, 30 regs   clk_pix_tap_7  BUFx4   257.1  318.1  319.4 to 327.2
+   clk_pix_leaf_33                     BUFx2_R, 1 reg   clk_pix_tap_43 BUFx24  218.9  245.2  245.3
+   line_buffer/pipe_gate.gate_clone_10 ICGx1_R, 4 regs  clk_pix_tap_41 BUFx4   218.1  253.3  253.4
+
+There were three causes. The taps were sized first, while every clone was still
+an ``ICGx5`` with a 2.2 fF clock pin, and 422 of the 492 leaf drivers then
+took DC gates with 5.94 fF. A tap sized for an early group therefore came out
+late, and nothing sized it again: the 13 leaf drivers behind
+``clk_pix_tap_7`` came 19 ps after the mean on average, and its three hold
+gates, with 76 um of leaf net, 29 to 38 ps after the mean. The strip taps
+hang on the level 2 nets, a level ahead of the band taps, and a strip tap with
+one or two light leaf drivers comes out early in any size. At so light a load a
+smaller buffer is even earlier, since its smaller input pin speeds the 110 um
+of wire in front of it (``clk_pix_tap_43`` in run cts 16: 219.0 ps as
+``BUFx24``, 206.6 ps as ``BUFx2``). Finally the level 3 outputs differ by 20 ps
+(186.6 ps at ``clk_pix_h3_1`` against 207.3 ps at ``clk_pix_h3_2`` in run
+cts 14), because the strip taps put about 100 um of wire on one side of each
+level 2 net and the level 3 nets carry 6 to 17 taps.
+
+6.2 Fix
+-------
+
+The leaf drivers are now sized first, behind full-size taps, as before by the
+arrival that nine in ten of them can reach. The taps are then measured in
+every size by the mean arrival at the outputs of their leaf drivers, with
+those in place, so that the slew of a small tap counts. The tree is then
+balanced in four rounds on the register arrivals themselves. Each round
+legalizes the tree, times it and reads every register clock pin. Each tap then
+takes the size that, together with the best sizes of its leaf drivers, brings
+the earliest and latest register of each leaf driver nearest the register mean
+at the worse of SS and FF, for its worst leaf driver. A size change is
+predicted from the measured sizes, offset so that the present size gives the
+present arrival. The round with the least spread is kept.
+
+Run cts 13 measured the taps at their own outputs and let them take any size.
+Its first round, with every tap at full size, gave 35.3 ps, but the later
+rounds grew to 45.5 ps, most likely because a tap cut to a small size slowed
+its leaf drivers through its slew far beyond the prediction:
+
+.. code-block:: text
+
+   [INFO FLW-0063] balance round 0: register spread 35.3 ps, ... worst clk_pix_leaf_33 BUFx2_ASAP7_75t_R SS -35.3 to -35.3
+   [INFO FLW-0063] balance round 4: register spread 45.5 ps, ... worst beat_delay/pipe_gate.gate_clone_29 ICGx4DC_ASAP7_75t_SL SS 45.1 to 45.5
+
+Run cts 14 measured the taps at the outputs of their leaf drivers and let a tap
+move two sizes a round. Run cts 15 offered the taps the RVT delay cells
+``HB2xp67`` to ``HB4xp67`` and four sizes a round, and its rounds 2 to 4 grew
+again to 58.7 ps, most likely for the same reason once taps reached the small
+sizes. Run cts 16 sized the level 3 buffers (``BUFx10`` to ``BUFx24``) by the
+mean of the registers below them, barred every tap size whose slew passed
+80 ps when measured, and let a tap move six sizes a round. Its rounds stayed
+within 34.5 to 35.7 ps, and the late tail went, but ``clk_pix_leaf_33``
+stayed 35 ps early. Its tap never reached the delay cells, because the sizes
+in between were earlier still. A trial on the tree of cts 16 showed what the
+tap can do:
+
+.. code-block:: text
+
+   clk_pix_tap_43 as BUFx24   leaf output SS 245.4 FF 179.2
+                  as BUFx2                SS 231.2 FF 166.6
+                  as HB2xp67_R            SS 282.5 FF 191.9   (register mean SS 279.9 FF 198.9)
+
+Run cts 17 takes the step limit away and keeps the slew bar. Its first
+balancing round brought the spread from 35.3 to 29.3 ps at SS, the later
+rounds stayed within 30.5 ps, and the stage kept the first. Two light strip
+taps took delay cells (``clk_pix_tap_42`` ``HB2xp67``, ``clk_pix_tap_43``
+``HB3xp67``), and the level 3 buffers and taps stayed within the slew bar:
+
+.. code-block:: text
+
+   [INFO FLW-0063] balance round 0: register spread 35.3 ps, mean SS 281.6 FF 204.8, worst clk_pix_leaf_33 BUFx2_ASAP7_75t_R SS -35.3 to -35.3
+   [INFO FLW-0063] balance round 1: register spread 29.3 ps, mean SS 279.3 FF 198.3, worst line_buffer/pipe_gate.gate_clone_10 ICGx1_ASAP7_75t_R SS -29.3 to -29.2
+   [INFO FLW-0063] balance round 4: register spread 30.5 ps, mean SS 280.6 FF 197.7, worst line_buffer/pipe_gate.gate_clone_10 ICGx1_ASAP7_75t_R SS -30.5 to -30.4
+   [INFO FLW-0064] balance keeps round 1, register spread 29.3 ps
+   [INFO FLW-0070] SS tap outputs 214.8 to 281.0 ps
+
+What is left is early, on three strip taps whose leaf drivers want different
+delays. ``line_buffer/pipe_gate.gate_clone_10`` (four registers, already the
+slowest gate offered) shares ``clk_pix_tap_41`` with a clone whose registers
+span 58 um, and ``clk_pix_tap_40`` and ``clk_pix_tap_45`` each drive nine leaf
+drivers. On the tree of cts 17, 106 of the 8,591 registers lie more than
+25 ps before the mean at SS (105 outside 25 ps in cts 12, 15 early and 90
+late), none after it, and none at FF. The timing repair of the stage, which
+resizes and moves cells after the tree, took the spread from 29.3 to 31.2 ps
+at SS. That step was not traced further.
+
+6.3 Figures
+-----------
+
+Each whole stage ran with 4 threads on the placement of route 10. Runs cts 12
+and 13 stopped after the tree, so their figures are those of the stage's
+report before repair. The others are those of its final clock report
+(4_cts.clock.txt), as for route 10, whose clock stage ran with 8 threads. The
+figures at SS are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 10
+     - cts 12
+     - cts 13
+     - cts 14
+     - cts 15
+     - cts 16
+     - cts 17
+     - target
+   * - mean insertion (ps)
+     - 289.3
+     - 289.6
+     - 281.6
+     - 281.3
+     - 280.3
+     - 279.6
+     - 279.1
+     -
+   * - latest insertion (ps)
+     - 327.1
+     - 327.7
+     - 309.4
+     - 307.8
+     - 305.3
+     - 302.3
+     - 301.5
+     - 350
+   * - skew, registers and macros (ps)
+     - 82.5
+     - 82.4
+     - 63.1
+     - 62.2
+     - 60.6
+     - 57.7
+     - 53.7
+     - 80
+   * - registers from their mean (ps)
+     - 44.7
+     - 44.3
+     - 35.3
+     - 35.7
+     - 35.5
+     - 34.9
+     - 31.2
+     - 25
+   * - SRAM clock lead (ps)
+     - 12.0 to 22.3
+     - 12.1 to 22.4
+     - 9.8 to 21.6
+     - 9.5 to 21.5
+     - 10.4 to 20.6
+     - 11.5 to 21.3
+     - 11.1 to 21.0
+     - 0 to 30
+   * - ``clk_ctl`` offset (ps)
+     - 11.2
+     - 11.5
+     - 19.5
+     - 1.3
+     - 0.3
+     - 0.4
+     - 0.9
+     - 30
+
+The same figures at FF are listed below. Only the spread of route 10 was
+recorded at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 10
+     - cts 12
+     - cts 13
+     - cts 14
+     - cts 15
+     - cts 16
+     - cts 17
+   * - mean insertion (ps)
+     - not recorded
+     - 205.6
+     - 204.8
+     - 202.5
+     - 200.8
+     - 198.6
+     - 198.0
+   * - latest insertion (ps)
+     - not recorded
+     - 222.3
+     - 226.4
+     - 223.5
+     - 221.5
+     - 218.6
+     - 217.7
+   * - skew, registers and macros (ps)
+     - not recorded
+     - 43.2
+     - 46.4
+     - 44.2
+     - 42.9
+     - 41.0
+     - 41.5
+   * - registers from their mean (ps)
+     - 26.8
+     - 26.5
+     - 24.8
+     - 23.1
+     - 22.2
+     - 21.0
+     - 21.8
+   * - SRAM clock lead (ps)
+     - not recorded
+     - 12.8 to 21.7
+     - 11.6 to 21.8
+     - 9.4 to 19.6
+     - 10.5 to 18.1
+     - 9.2 to 17.7
+     - 8.8 to 17.3
+   * - ``clk_ctl`` offset (ps)
+     - not recorded
+     - 4.6
+     - 3.7
+     - 14.9
+     - 13.2
+     - 11.1
+     - 10.5
+
+The timing after the stage's repair (4_cts.summary.txt) and the stage time are
+listed below. Setup repair ended on the enable of
+``line_buffer/pipe_gate.gate_clone_23``, a one-register clone whose
+``ICGx1_ASAP7_75t_R`` needs 92 ps of setup, in runs cts 14 to 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 10
+     - cts 14
+     - cts 15
+     - cts 16
+     - cts 17
+   * - setup WNS at SS (ps)
+     - -42.1
+     - -46.7
+     - -30.4
+     - -18.1
+     - -18.0
+   * - setup TNS at SS (ps)
+     - -1,096
+     - -827
+     - -371
+     - -130
+     - -128
+   * - hold WNS at FF (ps)
+     - 4.0
+     - 2.5
+     - 2.6
+     - 1.9
+     - 1.9
+   * - hold buffers
+     - not recorded
+     - 1,244
+     - 1,218
+     - 1,205
+     - 1,205
+   * - stage time (min)
+     - not recorded
+     - 17.9
+     - 20.0
+     - 20.3
+     - 18.3
+
+Runs cts 12 and 13 took 12.2 and 14.6 minutes to the end of the tree.
+
+The clock script, with the late arrivals and the 5% derate, read the database
+of run cts 17 higher, as in section 5. It misses the spread at both corners:
+
+.. code-block:: text
+
+   SS: latest sink 328.2 (350), skew 61.5 (80), registers from mean 36.1 (25),
+       macro pins early 17.0 to 28.5 (0 to 30), clk_ctl from clk_pix 4.5 (30)
+   FF: latest sink 237.6, skew 49.1, registers from mean 25.7 (25),
+       macro pins early 13.3 to 22.0, clk_ctl from clk_pix 15.0
+
+7 Open
 ======
 
-The register spread misses the specification's 25 ps at both corners on the
-script's measure (48.0 ps at SS, 32.7 ps at FF in run cts 10), from a tail of
-early registers behind leaf drivers that the slowest cell offered does not
-hold back. The SRAM lead and the skew meet their targets with little margin
-at SS on the script's measure. The next step is to size on the script's
-measure (late arrival with derate) and to aim the SRAM lead at 10 ps.
+The register spread misses the specification's 25 ps at SS on the stage's
+measure, 31.2 ps after repair and 29.3 ps before it in run cts 17, and meets
+it at FF (21.8 ps). On the clock script's measure it misses at both corners
+(36.1 ps at SS, 25.7 ps at FF), and the SRAM lead keeps 1.5 ps to its 30 ps
+limit at SS. The rest is an early tail of about 100 registers behind
+three strip taps whose leaf drivers want different delays. A strip tap could
+be split by the delay its leaf drivers need, or an early leaf driver be given
+a delay cell of its own in front of its clock pin. Runs cts 5 to 11 were
+measured on an older placement, so their figures do not compare with those of
+runs cts 12 to 17 figure for figure.
 
-7 Not checked
+8 Not checked
 =============
 
 No run here was routed or extracted, so the figures rest on placement
@@ -379,3 +685,8 @@ parasitics with clock wires on M6 and M7, which the review of the plan expects
 to be fast for the tap and leaf nets that route on M4 and M5. The
 routing of the non-default rule, the layers of the trunk and the stages after
 the clock tree were not run on this branch. The full run of the merged branch settles them.
+
+Runs cts 12 to 17 were neither routed nor extracted either. The clock script
+was run on the database of cts 17 alone. The slew at
+the register clock pins was not checked at TT. At SS the largest, 83.8 ps at
+``line_buffer/_7388_/CLK``, is the same in runs cts 12 and 17.

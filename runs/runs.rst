@@ -375,6 +375,76 @@ standard-cell area without taps and macros.
      - not routed
      - not recorded
      - cts_tree_design.rst
+   * - cts 12
+     - 7
+     - clock stage of commit a0643dc on the placement of route 10, stopped
+       after the tree: route 10's tree within 0.6 ps, 44.3 ps register
+       spread at SS
+     - not repaired
+     - not repaired
+     - not repaired
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts 13
+     - 7
+     - as cts 12 with leaf drivers sized first and taps and leaf drivers
+       balanced together on the register arrivals, taps measured at their
+       outputs; rounds grew from 35.3 to 45.5 ps, stopped after the tree
+     - not repaired
+     - not repaired
+     - not repaired
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts 14
+     - 7
+     - whole clock stage with taps measured at their leaf outputs, two sizes
+       a round (commit a496c4e): 35.7 ps spread at SS, 23.1 ps at FF
+     - -46.7
+     - -827
+     - 2.5
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts 15
+     - 7
+     - as cts 14 with delay cells offered to the taps, four sizes a round
+       (commit 7e0608e): 35.5 ps spread at SS, 22.2 ps at FF
+     - -30.4
+     - -371
+     - 2.6
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts 16
+     - 7
+     - as cts 15 with level 3 buffers sized and tap sizes over 80 ps of slew
+       barred, six sizes a round (commit b3b41a2): 34.9 ps spread at SS,
+       21.0 ps at FF
+     - -18.1
+     - -130
+     - 1.9
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts 17
+     - 7
+     - as cts 16 with no limit on the sizes a tap moves (commit ec74592):
+       two strip taps on delay cells, 29.3 ps spread at SS before repair,
+       31.2 ps after, 21.8 ps at FF; the clock script reads 36.1 and 25.7 ps
+     - -18.0
+     - -128
+     - 1.9
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
    * - eco 2
      - 7
      - routed ECO of commit 5b1ca88's flow in separate sessions on the

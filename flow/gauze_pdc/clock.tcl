@@ -27,8 +27,9 @@ set buffer_sizes {
 }
 
 # A tap beside the macro row with one or two light leaf drivers comes
-# out early even on the smallest buffer, whose delay hardly changes at
-# so light a load. The delay cells are offered to the taps for them.
+# out early in every buffer size, and earliest in the smallest, whose
+# small input pin speeds the long wire in front of it. The delay cells
+# are offered to the taps for them.
 set tap_sizes {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R     HB2xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL      BUFx4_ASAP7_75t_SL      BUFx6f_ASAP7_75t_SL
@@ -684,18 +685,17 @@ foreach buffer $level_3 {
 # Balancing
 # ----------------------------------------------------------------------
 
-# The sizes above are each chosen in one pass, on loads and positions
-# that change afterwards, so taps and leaf drivers are then chosen
-# together, a tap at a time, on the register arrivals themselves. A size
-# change is predicted from the measured sizes, offset so that the
-# present size gives the present arrival and slew. Each tap takes the size that
-# lets its leaf drivers bring their earliest and latest registers
-# nearest the register mean, at the worse corner and the worst leaf
-# driver. A tap takes no size whose slew passed leaf_slew when it was
-# measured, since the sizes of its leaf drivers were measured behind a
-# full-size tap. Each round
-# is legalized and timed again, and the round with the smallest spread
-# is kept.
+# The sizes above rest on loads and positions that change afterwards,
+# so the level 3 buffers, taps and leaf drivers are then chosen again on
+# the register arrivals themselves. A size change is predicted from the
+# measured sizes, offset so that the present size gives the present
+# arrival and slew. Each tap takes the size that lets its leaf drivers
+# bring their earliest and latest registers nearest the register mean,
+# at the worse corner and for the worst leaf driver. A tap takes no size
+# whose slew passed leaf_slew when it was measured, since the sizes of
+# its leaf drivers were measured behind a full-size tap. Each round is
+# legalized and timed again, and the round with the smallest spread is
+# kept.
 set balance_rounds 4
 
 set leaf_pins {}
