@@ -689,4 +689,7 @@ the clock tree were not run on this branch. The full run of the merged branch se
 Runs cts 12 to 17 were neither routed nor extracted either. The clock script
 was run on the database of cts 17 alone. The slew at
 the register clock pins was not checked at TT. At SS the largest, 83.8 ps at
-``line_buffer/_7388_/CLK``, is the same in runs cts 12 and 17.
+``line_buffer/_7388_/CLK``, is the same in runs cts 12 and 17. Run cts 17
+was not repeated. Its first balancing round started from the same tree as in
+runs cts 13 to 16, which gave 35.3 ps, mean SS 281.6 ps and FF 204.8 ps to the
+digit in all five.
