@@ -25,7 +25,13 @@ set buffer_sizes {
     BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL     BUFx8_ASAP7_75t_SL      BUFx10_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
+
+# A tap beside the macro row with one or two light leaf drivers comes
+# out early in every buffer size, and earliest in the smallest, whose
+# small input pin speeds the long wire in front of it. The delay cells
+# are offered to the taps for them.
 set tap_sizes {
+    HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R     HB2xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL      BUFx4_ASAP7_75t_SL      BUFx6f_ASAP7_75t_SL
     BUFx8_ASAP7_75t_SL  BUFx10_ASAP7_75t_SL     BUFx12f_ASAP7_75t_SL    BUFx16f_ASAP7_75t_SL
     BUFx24_ASAP7_75t_SL
@@ -594,28 +600,10 @@ proc report_arrival_sizes {id kind figures targets group_of counts} {
         [dict map {group corners} $targets {dict map {corner target} $corners {format %.1f $target}}]]
 }
 
-# Taps and then leaf drivers are sized by the clock arrival at their
-# outputs, so that each makes up for the tree and the wire in front of
-# it. The taps aim at the median arrival of the full-size tap buffers,
-# so that a light tap or one beside the macro row, whose input net comes
-# from a level earlier, gets a smaller buffer. The leaf drivers of a
-# clock aim at one arrival, which nine in ten of them can reach.
+# The leaf drivers are sized first, behind full-size taps, by the clock
+# arrival at their outputs. The leaf drivers of a clock aim at one
+# arrival, which nine in ten of them can reach.
 set_propagated_clock [all_clocks]
-
-set choices {}
-set group_of {}
-foreach tap $taps {
-    dict set choices $tap $tap_sizes
-    dict set group_of $tap clk_pix
-}
-set tap_figures [measure_sizes $choices output_arrival]
-set tap_targets {}
-foreach corner [dict keys [dict get $tap_figures [lindex $taps 0] $tree_buffer]] {
-    set full_size [lsort -real [lmap tap $taps {dict get $tap_figures $tap $tree_buffer $corner}]]
-    dict set tap_targets clk_pix $corner [lindex $full_size [expr {[llength $full_size] / 2}]]
-}
-set counts [apply_sizes $tap_figures [list arrival_error $tap_targets $group_of]]
-report_arrival_sizes 68 taps $tap_figures $tap_targets $group_of $counts
 
 set choices {}
 set group_of {}
@@ -628,8 +616,292 @@ set leaf_targets [reach_targets $leaf_figures $group_of]
 set counts [apply_sizes $leaf_figures [list arrival_error $leaf_targets $group_of]]
 report_arrival_sizes 67 "leaf drivers" $leaf_figures $leaf_targets $group_of $counts
 
-detailed_placement -max_displacement {3000 400}
-estimate_parasitics -placement
+# The taps are measured once the leaf drivers load them as they will
+# stay, since a DC gate has almost three times the clock pin of the
+# first gate size. A tap is measured by the mean arrival at the outputs
+# of its leaf drivers, because a small tap also slows them through its
+# slew. The taps go back to full size until the balancing below.
+set tap_loads {}
+foreach tap $taps {
+    dict set tap_loads $tap [lmap sink [net_sinks [[clock_output $tap] getNet]] {[lindex $sink 0] getInst}]
+}
+
+# Mean arrival at the leaf outputs at each corner, and the slew at SS at
+# the tap output (key slew)
+proc load_arrival {tap} {
+    set sums {}
+    set loads [dict get $::tap_loads $tap]
+    foreach leaf $loads {
+        dict for {corner arrival} [output_arrival $leaf] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
+        }
+    }
+    set figure [dict map {corner sum} $sums {expr {$sum / [llength $loads]}}]
+    set vertex [lindex [[sta::find_pin [pin_name [clock_output $tap]]] vertices] 0]
+    dict set figure slew [sta::time_sta_ui [$vertex slew rise max]]
+    return $figure
+}
+
+set choices {}
+foreach tap $taps {
+    dict set choices $tap $tap_sizes
+}
+set tap_figures [measure_sizes $choices load_arrival]
+foreach tap $taps {
+    $tap swapMaster [[ord::get_db] findMaster $tree_buffer]
+}
+
+# The level 3 outputs differ by up to 20 ps, since the strip taps put
+# 100 um of wire on one side of each level 2 net and the level 3 nets
+# carry 6 to 17 taps. The level 3 buffers are measured by the mean
+# arrival at their band taps, and sized with the taps below.
+set level_3_sizes {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set level_3_taps {}
+foreach buffer $level_3 {
+    set below {}
+    foreach sink [net_sinks [[clock_output $buffer] getNet]] {
+        set inst [[lindex $sink 0] getInst]
+        if {$inst in $taps} {
+            lappend below $inst
+        }
+    }
+    dict set level_3_taps $buffer $below
+}
+
+proc taps_arrival {buffer} {
+    set sums {}
+    set below [dict get $::level_3_taps $buffer]
+    foreach tap $below {
+        dict for {corner arrival} [output_arrival $tap] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
+        }
+    }
+    return [dict map {corner sum} $sums {expr {$sum / [llength $below]}}]
+}
+
+set choices {}
+foreach buffer $level_3 {
+    dict set choices $buffer $level_3_sizes
+}
+set level_3_figures [measure_sizes $choices taps_arrival]
+foreach buffer $level_3 {
+    $buffer swapMaster [[ord::get_db] findMaster $tree_buffer]
+}
+
+# ----------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------
+
+# The sizes above rest on loads and positions that change afterwards,
+# so the level 3 buffers, taps and leaf drivers are then chosen again on
+# the register arrivals themselves. A size change is predicted from the
+# measured sizes, offset so that the present size gives the present
+# arrival and slew. Each tap takes the size that lets its leaf drivers
+# bring their earliest and latest registers nearest the register mean,
+# at the worse corner and for the worst leaf driver. A tap takes no size
+# whose slew passed leaf_slew when it was measured, since the sizes of
+# its leaf drivers were measured behind a full-size tap. Each round is
+# legalized and timed again, and the round with the smallest spread is
+# kept.
+set balance_rounds 4
+
+set leaf_pins {}
+foreach leaf $pixel_leaves {
+    dict set leaf_pins $leaf [lmap sink [net_sinks [[clock_output $leaf] getNet]] {pin_name [lindex $sink 0]}]
+}
+
+# Sets ::windows (leaf -> corner -> {earliest latest}), ::register_mean
+# (corner -> mean) and ::leaf_now, the present figures of each leaf
+# driver. Returns the register spread from the mean at the worse corner.
+proc measure_balance {} {
+    set ::windows {}
+    set sums {}
+    set count 0
+    dict for {leaf pins} $::leaf_pins {
+        set window {}
+        foreach pin $pins {
+            dict for {corner arrival} [clock_pin_arrival $pin] {
+                dict set sums $corner [expr {($count ? [dict get $sums $corner] : 0.0) + $arrival}]
+                if {![dict exists $window $corner]} {
+                    dict set window $corner [list $arrival $arrival]
+                }
+                lassign [dict get $window $corner] low high
+                dict set window $corner [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+            }
+            incr count
+        }
+        dict set ::windows $leaf $window
+    }
+    set ::register_mean [dict map {corner sum} $sums {expr {$sum / $count}}]
+    set spread 0.0
+    set ::worst_leaf ""
+    dict for {leaf window} $::windows {
+        dict for {corner bounds} $window {
+            set mean [dict get $::register_mean $corner]
+            set offset [expr {max($mean - [lindex $bounds 0], [lindex $bounds 1] - $mean)}]
+            if {$offset > $spread} {
+                set spread $offset
+                set ::worst_leaf [format "%s %s %s %.1f to %.1f" [$leaf getName] [[$leaf getMaster] getName] \
+                    $corner [expr {[lindex $bounds 0] - $mean}] [expr {[lindex $bounds 1] - $mean}]]
+            }
+        }
+    }
+    set ::leaf_now {}
+    foreach leaf [dict keys $::leaf_pins] {
+        dict set ::leaf_now $leaf [output_timing $leaf]
+    }
+    return $spread
+}
+
+# Size of LEAF and its error when its tap output moves by SHIFT (corner
+# -> ps). Sizes whose slew would pass leaf_slew are left out, unless all
+# would, and then the one of least slew is taken.
+proc leaf_choice {leaf shift} {
+    set figures [dict get $::leaf_figures $leaf]
+    set now     [dict get $::leaf_now $leaf]
+    set present [dict get $figures [[$leaf getMaster] getName]]
+    set best ""
+    set best_error 1e9
+    set least ""
+    set least_slew 1e9
+    dict for {master_name figure} $figures {
+        set slew [expr {[dict get $figure slew] - [dict get $present slew] + [dict get $now slew]}]
+        if {$slew < $least_slew} {
+            set least $master_name
+            set least_slew $slew
+        }
+        if {$slew > $::leaf_slew} {
+            continue
+        }
+        set error 0.0
+        dict for {corner bounds} [dict get $::windows $leaf] {
+            set move [expr {[dict get $shift $corner] + [dict get $figure $corner] - [dict get $present $corner]}]
+            set mean [dict get $::register_mean $corner]
+            set error [expr {max($error, abs([lindex $bounds 0] + $move - $mean), abs([lindex $bounds 1] + $move - $mean))}]
+        }
+        if {$error < $best_error} {
+            set best $master_name
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        return [list $least 1e9]
+    }
+    return [list $best $best_error]
+}
+
+# Moves each level 3 buffer to the size that brings the mean of the
+# register windows below it nearest the register mean, and sets
+# ::upstream (tap -> corner -> ps), the shift that each tap then sees
+proc balance_level_3 {} {
+    set ::upstream {}
+    dict for {buffer below} $::level_3_taps {
+        set sums {}
+        set count 0
+        foreach tap $below {
+            foreach leaf [dict get $::tap_loads $tap] {
+                dict for {corner bounds} [dict get $::windows $leaf] {
+                    set centre [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0 - [dict get $::register_mean $corner]}]
+                    dict set sums $corner [expr {($count ? [dict get $sums $corner] : 0.0) + $centre}]
+                }
+                incr count
+            }
+        }
+        set figures [dict get $::level_3_figures $buffer]
+        set present [dict get $figures [[$buffer getMaster] getName]]
+        set best ""
+        set best_error 1e9
+        dict for {master_name figure} $figures {
+            set error 0.0
+            dict for {corner sum} $sums {
+                set move [expr {[dict get $figure $corner] - [dict get $present $corner]}]
+                set error [expr {max($error, abs($sum / $count + $move))}]
+            }
+            if {$error < $best_error} {
+                set best $master_name
+                set best_error $error
+            }
+        }
+        set move [dict map {corner arrival} [dict get $figures $best] {expr {$arrival - [dict get $present $corner]}}]
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        foreach tap $below {
+            dict set ::upstream $tap $move
+        }
+    }
+}
+
+proc balance_taps {} {
+    dict for {tap loads} $::tap_loads {
+        set figures [dict get $::tap_figures $tap]
+        set present [dict get $figures [[$tap getMaster] getName]]
+        set best ""
+        set best_cost {1e9 1e9}
+        dict for {master_name figure} $figures {
+            if {[dict get $figure slew] > $::leaf_slew} {
+                continue
+            }
+            set shift {}
+            foreach corner [dict keys $::register_mean] {
+                dict set shift $corner [expr {[dict get $figure $corner] - [dict get $present $corner] +
+                    ([dict exists $::upstream $tap] ? [dict get $::upstream $tap $corner] : 0.0)}]
+            }
+            set worst 0.0
+            set total 0.0
+            set sizes {}
+            foreach leaf $loads {
+                lassign [leaf_choice $leaf $shift] leaf_master error
+                set worst [expr {max($worst, $error)}]
+                set total [expr {$total + $error}]
+                lappend sizes $leaf $leaf_master
+            }
+            if {$worst < [lindex $best_cost 0] - 0.5 ||
+                ($worst < [lindex $best_cost 0] + 0.5 && $total < [lindex $best_cost 1])} {
+                set best [list $master_name $sizes]
+                set best_cost [list $worst $total]
+            }
+        }
+        lassign $best master_name sizes
+        $tap swapMaster [[ord::get_db] findMaster $master_name]
+        foreach {leaf leaf_master} $sizes {
+            $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+        }
+    }
+}
+
+proc tree_masters {} {
+    set masters {}
+    foreach inst [concat $::level_3 [dict keys $::tap_loads] [dict keys $::leaf_pins]] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set best_spread 1e9
+for {set round 0} {1} {incr round} {
+    detailed_placement -max_displacement {3000 400}
+    estimate_parasitics -placement
+    set spread [measure_balance]
+    utl::info FLW 63 [format "balance round %d: register spread %.1f ps, mean %s, worst %s" $round $spread \
+        [dict map {corner mean} $register_mean {format %.1f $mean}] $worst_leaf]
+    if {$spread < $best_spread} {
+        set best_spread $spread
+        set best_round $round
+        set best_masters [tree_masters]
+    }
+    if {$round == $balance_rounds} {
+        break
+    }
+    balance_level_3
+    balance_taps
+}
+if {$best_round != $balance_rounds} {
+    dict for {inst master_name} $best_masters {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    detailed_placement -max_displacement {3000 400}
+    estimate_parasitics -placement
+}
+utl::info FLW 64 [format "balance keeps round %d, register spread %.1f ps" $best_round $best_spread]
 
 # ----------------------------------------------------------------------
 # SRAM lead
