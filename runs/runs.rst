@@ -541,6 +541,18 @@ standard-cell area without taps and macros.
      - 0 router markers, no wire changed
      - 8,567
      - vt_recovery.rst
+   * - vt 7
+     - 7
+     - vt 6 again through flow/stage.py with the command line of ``make
+       vt``, 4 threads: both sessions passed in 1,143 s and the swap list
+       equals that of vt 6
+     - 5.1 (8.3 before)
+     - 0
+     - 3.7 (3.7 before)
+     - none
+     - 0 router markers, no wire changed
+     - 8,567
+     - vt_recovery.rst
    * - ci 1
      - 7
      - ``make ci`` timed by parts, and whole with the flow stages kept by

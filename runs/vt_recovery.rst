@@ -1,5 +1,5 @@
 ===========================================
-Threshold-voltage recovery (runs vt 1 to 6)
+Threshold-voltage recovery (runs vt 1 to 7)
 ===========================================
 
 1 Runs vt 1 to 3
@@ -101,7 +101,7 @@ after it (gauze_pdc leakage record). The shares before the recovery already
 meet the specification (SLVT 30.4%, RVT 61.3%), so the recovery is for
 leakage alone.
 
-4 Rewritten stage (runs vt 4 to 6)
+4 Rewritten stage (runs vt 4 to 7)
 ==================================
 
 The stage was rewritten around one simple loop (specification, section 11.7).
@@ -115,7 +115,7 @@ error if the design is not clean after any chunk. The clock network is found
 from the timing graph, and a second session times the swap list for hold in
 the shift mode.
 
-The three runs used the routed database of run eco 2 (one round of the mended
+The runs used the routed database of run eco 2 (one round of the mended
 ECO on rebuild 1 of commit 5b1ca88's flow, setup +8.3 ps at SS and hold
 +3.7 ps at FF) with the extraction of that round, which the ECO stage reads
 for both corners. They ran on 4 threads beside an 8-thread flow run.
@@ -261,6 +261,12 @@ of each cell's TT leakage states, without the workload's activity.
      - none
      - 35 min
      - 20 min
+
+Run vt 7 repeated vt 6 through ``flow/stage.py`` with the command line of
+``make vt`` on the same build folder and 4 threads (``FLOW_THREADS=4``). Both
+sessions ended with exit code 0 after 1,143 s in all, 901 s of them in the
+passes, the stage wrote its stamp, and the swap list was byte for byte that of
+vt 6.
 
 4.4 Power check before and after
 --------------------------------
