@@ -1292,7 +1292,8 @@ therefore removes the repeaters between each enable driver with 16 or more
 gate enables and its gates, and builds a tree by location in their place:
 ``BUFx6f`` SLVT for each group of at most eight enables within 30 um,
 ``BUFx12f`` SLVT for each group of at most eight of those within 80 um, and
-one ``BUFx16f`` SLVT beside the driver. The clock pin of a clone sees the
+one ``BUFx16f`` SLVT at the centre of that top level, so that no branch of
+the top net runs the width of the band from the driver. The clock pin of a clone sees the
 clock one gate delay before its registers, which the enable budget of
 section 11.5 counts.
 

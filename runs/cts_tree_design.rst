@@ -663,6 +663,30 @@ of run cts 17 higher, as in section 5. It misses the spread at both corners:
    FF: latest sink 237.6, skew 49.1, registers from mean 25.7 (25),
        macro pins early 13.3 to 22.0, clk_ctl from clk_pix 15.0
 
+6a Balanced tree with the enable tree (cts head 1 and 2)
+=======================================================
+
+The balanced tree of run cts 17, the enable tree of the gate clones and the
+tree nets named apart from their buffers were run together, at the clock
+stage alone, on the placement of run signoff 4. The stage report gives the
+figures below, which meet every clock target of section 9 at both corners.
+
+.. code-block:: text
+
+   SS     clk_pix latest insertion                301.1     <= 350        met
+   SS     skew, registers and macros               48.0      <= 80        met
+   SS     register spread from mean                24.6      <= 25        met
+   FF     register spread from mean                20.3      <= 25        met
+
+Setup after the stage's repair was -21.9 ps in run cts head 1. The worst
+path ran from ``rst_pix_n`` into the enable of a one-register line-buffer
+clone, whose clock comes about 75 ps ahead of the mean, and through a 162 ps
+repeater on the top enable net, which ran the width of the band from the
+root buffer beside the driver. With the root buffer at the centre of the top
+level (run cts head 2) the stage ended at -9.7 ps, with the same clock
+figures. The clock script was not run on these databases, and neither was
+routed.
+
 7 Open
 ======
 

@@ -819,6 +819,35 @@ standard-cell area without taps and macros.
      - 0
      - not recorded
      - none
+   * - cts head 1
+     - 7
+     - clock stage of commit 21a14f5 (tree balanced on the register
+       arrivals, enable tree, tree nets named apart from their buffers) on
+       the placement of signoff 4, 4 threads: 277.7 ps mean and 301.1 ps
+       latest insertion, 48.0 ps skew, 24.6 ps register spread at SS and
+       20.3 ps at FF, SRAM lead 13.4 to 20.4 ps; the worst path runs from
+       ``rst_pix_n`` to a one-register line-buffer clone, through a
+       162 ps repeater on the top enable net between the root buffer beside
+       the driver and a level buffer across the band
+     - -21.9 after the tree
+     - -156.9
+     - 3.4
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts head 2
+     - 7
+     - as cts head 1 with the enable tree's root buffer at the centre of
+       its top level (commit given in the record): clock figures equal to
+       cts head 1
+     - -9.7 after the tree
+     - -15.4
+     - 3.4
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

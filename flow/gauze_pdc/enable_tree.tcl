@@ -129,13 +129,9 @@ dict for {root iterms} $roots {
         incr level
     }
 
-    # A strong buffer beside the root's driver carries the top level
-    set driver [net_driver $root]
-    if {$driver ne ""} {
-        lassign [[$driver getInst] getLocation] x y
-    } else {
-        lassign [sinks_centre $sinks] x y
-    }
+    # A strong buffer at the centre of the top level drives it, so that no
+    # branch of the top net runs the width of the band from the driver
+    lassign [sinks_centre $sinks] x y
     set buffer [enable_inst $enable_root_buffer $x $y]
     foreach sink $sinks {
         [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
