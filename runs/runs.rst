@@ -839,7 +839,7 @@ standard-cell area without taps and macros.
    * - cts head 2
      - 7
      - as cts head 1 with the enable tree's root buffer at the centre of
-       its top level (commit given in the record): clock figures equal to
+       its top level (commit cda0332): clock figures equal to
        cts head 1
      - -9.7 after the tree
      - -15.4
