@@ -848,6 +848,46 @@ standard-cell area without taps and macros.
      - not routed
      - not recorded
      - cts_tree_design.rst
+   * - rebuild 13
+     - 7
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+       commit 86b8638 (designed tree, enable tree, tree nets named apart),
+       cut by the end of the session in its second ECO round: placement
+       +0.7 ps; clock stage 322.5 ps latest, 82.0 ps skew, 41.5 ps spread;
+       global route -64.3 ps and -11.3 ps before repair, -25.4 ps and
+       -2.8 ps after one round; detailed route clean; extracted -25.1 ps
+       and -15.0 ps with 4 slew misses; ECO round 1 +7.6 ps and +3.6 ps with
+       one slew miss; the clock script on that extraction 363.0 ps latest,
+       102.3 ps skew, 60.9 ps spread at SS
+     - +7.6 after ECO round 1
+     - 0
+     - 3.6
+     - 0
+     - 0 after routing and after ECO round 1
+     - not recorded
+     - rebuild13.rst
+   * - ir 3
+     - 7
+     - ``signoff run --only ir`` on the routed database of rebuild 13:
+       VDD 2.87%, VSS 2.80%, both within 3%, peaks at tap buffers
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild13.rst
+   * - signoff 4
+     - 7
+     - ``signoff run --only slack,electrical,clocks`` on the database of
+       ECO round 1 of rebuild 13
+     - +7.6 (SS, both modes); SIGNOFF FAIL on clock slew at TT (86.0 ps, 46 pins), one slew miss open
+     - none
+     - 3.6 (FF, both modes)
+     - none
+     - none
+     - none
+     - rebuild13.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

@@ -11,39 +11,47 @@ configured over AXI4-Lite.
 
 <img src="runs/gauze_pdc_place.png" width="640" alt="placed layout, one colour per unit">
 
-The block is **not signed off**. The latest full `signoff run` of the routed
-design is still run signoff 2 (runs/signoff_run2.rst), of the flow at commits
-413908e to 6b343ec. It ended in SIGNOFF FAIL: 24 checks pass, routing, DRC and
-LVS among them, and IR, setup and hold slack and slew fail. Since then the
-routed ECO has been mended, the table macros have their own power straps, and
-the clock tree is built by the flow's own script, but no full run of these
-changes has been made. The table gives the specification's targets against the
-latest figure of each, with its run; runs/runs.rst lists every run, and
-runs/signoff.csv is the figure record that `make signoff SIGNOFF_ARGS=--record`
-wrote in run signoff 2.
+The block is **not signed off**. No `make signoff` of the current flow has
+reached `signoff run`: run rebuild 13, a clean-checkout `make signoff` of
+commit 86b8638, was cut by the end of the session in its second routed ECO
+round. The latest full `signoff run` is still run signoff 2
+(runs/signoff_run2.rst), of the flow at commits 413908e to 6b343ec, which ended
+in SIGNOFF FAIL on IR, setup and hold slack and slew. On rebuild 13's
+databases, the sign-off IR check now passes (run ir 3), and its timing checks
+on the database of the first ECO round pass setup (+7.6 ps at SS) and hold
+(+3.6 ps at FF) in both modes at every corner, with one slew miss left, and its
+clocks check fails on clock slew at TT (86.0 ps against 60 ps on 46 register
+clock pins, run signoff 4). The routed designed tree misses the clock targets
+(363.0 ps latest insertion against 350). The tree balanced on the register
+arrivals, which main now builds (commit cda0332 and later), meets every clock
+target at the clock stage but has not been routed. The table gives the
+specification's targets against the latest figure of each, with its run and
+commit; runs/runs.rst lists every run, and runs/signoff.csv is still the figure
+record of run signoff 2.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515) |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
-| setup at SS (0.63 V, 100 C), 909 ps, placed, with a 25 ps SRAM clock lead | met before the tree | +2.0 ps | placement of route 6 (2910df8) |
-| setup at SS, routed | 0 | -62.1 ps in signoff 2; +8.3 ps after one round of the mended ECO on a rebuild of that flow | signoff 2 (6b343ec); eco 2 and signoff 3, timing checks only (5de04d1) |
-| hold at FF, routed | 0 | -13.6 ps in signoff 2; +3.7 ps after the ECO round | signoff 2; eco 2 and signoff 3 |
-| slew | 320 ps | 48 pins over at SS in signoff 2; none after the ECO round | signoff 2; eco 2 and signoff 3 |
-| routing | no marker | 0, and 0 after the ECO round | route 5, signoff 2; eco 2 |
-| DRC beyond the rules stock blocks break | none | 0 on 100 of 496 windows | signoff 2 |
+| setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | +0.7 ps | rebuild 13 (86b8638) |
+| setup at SS, routed | 0 | -25.1 ps extracted, +7.6 ps after ECO round 1 (flow); +7.6 ps at SS in both modes after ECO round 1 (sign-off check) | rebuild 13; signoff 4 (86b8638) |
+| hold at FF, routed | 0 | -15.0 ps extracted, +3.6 ps after ECO round 1 (flow); +3.6 ps at FF in both modes after ECO round 1 (sign-off check) | rebuild 13; signoff 4 |
+| slew | 320 ps | 4 pins over after routing, 1 after ECO round 1 (337.3 ps); one pin at every corner after ECO round 1, line_buffer/place6222/A at 337.3 ps at SS (sign-off check) | rebuild 13; signoff 4 |
+| routing | no marker | 0 after routing and after ECO round 1 | rebuild 13 |
+| DRC beyond the rules stock blocks break | none | 0 on 100 of 496 windows | signoff 2 (6b343ec) |
 | LVS (metal and vias to every pin) | clean | clean | signoff 2 |
-| clock insertion delay, latest | at most 350 ps | 493.9 ps at SS (stock tree, routed); designed tree 330.7 ps at SS on global routes with the trunk on M6 and M7 | signoff 2; grt clock 12 (f73191a with the M6 to M7 clock range) |
-| clock skew | within 80 ps | 87.9 ps at SS (routed); designed tree 62.2 ps | signoff 2; grt clock 12 |
-| registers from their mean arrival | within 25 ps | 46.2 ps at SS (routed); designed tree 32.6 ps | signoff 2; grt clock 12 |
-| SRAM clock lead | 0 to 30 ps | 10.1 to 41.7 ps at SS (routed); designed tree 14.4 to 23.5 ps | signoff 2; grt clock 12 |
-| clk_ctl mean against clk_pix mean | within 30 ps | 10.9 ps at SS (routed); designed tree 6.4 ps | signoff 2; grt clock 12 |
-| static IR drop per rail | at most 3% | VDD 2.59%, VSS 3.85% (sign-off); VDD 2.15%, VSS 2.43% with the table macro straps (own analysis, estimate) | signoff 2; ir 2 (1f3188a) |
+| clock insertion delay, latest | at most 350 ps | 363.0 ps at SS, designed tree routed and extracted; 301.1 ps at the clock stage of the balanced tree | rebuild 13 after ECO round 1, scripts/clock_report.tcl; cts head 2 (cda0332) |
+| clock skew | within 80 ps | 102.3 ps at SS (routed); balanced tree 48.0 ps at the clock stage | rebuild 13; cts head 2 |
+| registers from their mean arrival | within 25 ps | 60.9 ps at SS, 56.9 ps at FF (routed); balanced tree 24.6 ps and 20.3 ps at the clock stage | rebuild 13; cts head 2 |
+| SRAM clock lead | 0 to 30 ps | 16.3 to 38.1 ps at SS (routed); balanced tree 13.4 to 20.4 ps | rebuild 13; cts head 2 |
+| clock slew at register pins, TT | 60 ps | 86.0 ps, 46 of 8,873 pins over (sign-off clocks check; port skew passes) | signoff 4 (86b8638) |
+| clk_ctl mean against clk_pix mean | within 30 ps | 15.6 ps at SS (routed); balanced tree 3.4 ps | rebuild 13; cts head 2 |
+| static IR drop per rail | at most 3% | VDD 2.87%, VSS 2.80% (sign-off check, routed database) | ir 3 (86b8638) |
 | power, sustained workload, TT | recorded | 69.7 mW (SRAM 44.9, clock 14.8) | signoff 2 |
 | SLVT share of placed cells | at most 35% | 30.8% in signoff 2; 3.6% after the recovery on the routed database of eco 2 | signoff 2, vt 6, scripts/vt_mix.py |
 | RVT share of placed cells | at least 30% | 61.1% in signoff 2; 91.2% after the recovery | signoff 2, vt 6, scripts/vt_mix.py |
 | standard-cell leakage at TT, sustained workload | recorded | 336.4 uW before, 177.4 uW after the recovery (doc/leakage.rst) | vt 6 (1f12949), power check on 6_eco and 6_final |
-| starting utilization | 54% | 54.0% (56.8% routed) | signoff 2, scripts/utilization.py |
+| starting utilization | 54% | 54.0% (54.9% placed, 56.3% routed) | signoff 2, rebuild 13 |
 | line and branch coverage | at least 90% | 99.2% and 98.1% | signoff 2 |
 | cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
 
@@ -70,49 +78,60 @@ Closed:
   and the final netlist; line and branch coverage above 90%; mutants 96.7%,
   and 100% in control logic
 - constraints by mode; the clocks, sdc, constrained, exceptions, corners and
-  parasitics checks pass on the routed design in both modes
+  parasitics checks pass on the routed design in both modes (signoff 2)
 - the final netlist, with its cloned clock gates and scan chains, proved equal
-  to the synthesised one (equiv, rtl, structure, crossings)
+  to the synthesised one (equiv, rtl, structure, crossings, signoff 2)
 - routed ECO: each extraction runs in a session of its own, and a round
-  reroutes only the nets that repair changed (runs/eco_reroute.rst); one round
-  took the routed design of the earlier flow from -53.0 ps setup, -5.6 ps hold
-  and 41 slew misses to +8.3 ps, +3.7 ps and none, with no routing marker
+  reroutes only the nets that repair changed (runs/eco_reroute.rst). On the
+  designed tree, one round took the extracted design from -25.1 ps setup,
+  -15.0 ps hold and 4 slew misses to +7.6 ps, +3.6 ps and one, rerouting
+  1,291 nets with no marker (rebuild 13, runs/rebuild13.rst)
+- static IR drop: with the table macros' own straps the sign-off IR check
+  passes on the routed database, VDD 2.87% and VSS 2.80% (run ir 3)
+- the enable of the gate clones gets a buffer tree by location at the clock
+  stage, which took the clock stage from -42.1 ps to -9.6 ps on one placement
+  (run cts enable 1); tree nets are named apart from their buffers, and the
+  clock stage stops on any net named as an instance (runs/flow_checks.rst)
+- the threshold-voltage recovery stage (flow/vt_recovery.tcl) is in make's
+  chain; on the routed database of eco 2 it raised 19,344 cells with setup
+  and hold held, no wire changed, and the swap list repeated exactly (runs vt
+  6 and 7)
 - the project's own checks: four-state reset, scan flush of all eight chains
   of the final netlist, Vt mix and utilization pass on run signoff 2
 - layout pictures by make targets: placement by unit, routing without power
   and fill, and the clock tree (runs/runs.rst, section 2)
 
 Open (signoff/pending lists each miss with its figure):
-- one full `make signoff` of the current flow, which has not been run; every
-  routed figure above comes from the earlier flow, and the run of the current
-  commit (route 10) reached the first repair round at global route
-- the clock tree: the designed tree (trunk, H-tree, taps, gate clones driving
-  their registers, runs/cts_tree_design.rst) meets 350 ps and 80 ps on global
-  routes once the clock layer range keeps the trunk and the H-tree on M6 and
-  M7 (runs/route_clock_layers.rst), but its register spread of 32.6 ps there,
-  and 44.7 ps at the clock stage of the current placement (route 10), misses
-  the 25 ps budget, and it has not been through repair, detailed routing and
-  extraction; left free on M4 to M7, the router put the trunk on M4 and M5 and
-  the tree missed by far (runs route 7 and 8)
-- hold repair at global route: with the designed tree's spread, thousands of
-  scan paths needed delay cells and the repair did not end on the global
-  routes (route 8), while on placement estimates it cost 80 ps of setup
-  (route 9); the flow now repairs hold there with a 10 ps margin and leaves
-  the rest to the routed ECO, which has not been run on this tree
-- setup, hold and slew after routing: closed by the ECO on the earlier flow,
-  not yet on the current one
-- VSS static drop: the table macro straps bring it to 2.43% in the project's
-  own analysis (runs/floorplan_ir.rst), not yet in the sign-off check
-- the threshold-voltage recovery (flow/vt_recovery.tcl, runs/vt_recovery.rst)
-  is in make's chain between the ECO stage and the views; on the routed
-  database of eco 2 it raised 19,344 cells with setup at +5.1 ps and hold
-  unchanged in 20 minutes (run vt 6), but it has not yet run on the current
-  flow's routed design, so the leakage record (doc/leakage.rst) holds the
-  figures of the earlier flow
+- one uninterrupted `make signoff` of the current flow to `signoff run`;
+  rebuild 13 was cut in its second ECO round, and main has since changed the
+  tree, so the next full run is of main
+- the clock tree: routed and extracted, the designed tree of rebuild 13 gives
+  363.0 ps latest insertion, 102.3 ps skew, 60.9 ps register spread and an
+  SRAM lead of up to 38.1 ps at SS, against 322.5, 82.0, 41.5 and 19.2 ps at
+  its clock stage; why the spread grows by half from the clock stage to the
+  routed design was not traced. The tree balanced on the register arrivals
+  (runs cts 12 to 17 and cts head 1 and 2, runs/cts_tree_design.rst) meets
+  every clock target at the clock stage and has not been routed. The trees
+  tried so far are the stock tree (signoff 2), the designed tree with the
+  trunk left free on M4 to M7 (routes 7 and 8), the designed tree with the
+  trunk on M6 and M7 (rebuild 13) and the balanced tree
+- slew: one pin (line_buffer/place6222/A, 337.3 ps at SS against 320 ps) was left after ECO round 1, and round 2 was repairing it when the session ended; setup and hold pass the sign-off checks on that database (run signoff 4), not yet in a full run
+- clock slew at the register pins: 46 pins over 60 ps at TT after routing
+  (signoff 4); the clock stage estimates every clock wire at the resistance
+  of M6 and M7, while the leaf nets route on M2 to M5, which is the likely
+  cause of the slew and of the spread that grows after routing, not yet
+  tested
+- the threshold-voltage recovery and the leakage record on the current flow:
+  doc/leakage.rst holds the figures of the earlier flow (vt 6)
+- synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
+  put 13 buffers on the line-buffer copy slots in a different order, so the
+  instance names and the placement differ between clean runs (runs rebuild
+  11 and 12), and every later figure with them
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
   constraint
+- release 1.0 has not been made
 
 ## Layout
 
@@ -147,10 +166,9 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the four-state reset check beside the flow through placement with its stop
 conditions, and then the floorplan check, the scan flush, the Vt mix, the
 utilization check and `signoff run --early` on the placed database side by
-side (runs/ci_time.rst). The last landing's CI took 1,182 s in the earlier
-serial order. The parallel order took 938 s from a clean clone of commit
-834a658 with an empty build folder, run at low priority beside an 8-thread
-flow run, so on an idle machine it should take less. `make place` runs the flow to
+side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
+commit 834a658 with an empty build folder, run at low priority beside an
+8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
