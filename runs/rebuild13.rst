@@ -153,12 +153,33 @@ pending row to go.
 
 The slowest clock pins sit on leaf nets such as the 22 registers of
 ``gain_grid/node_buffer[1].entry[1].entry_gate.gate`` (``ICGx6p67DC``). The
-clock stage sizes each leaf driver for at most 80 ps of slew at SS with
-every clock wire estimated at the resistance of M6 and M7, where the trunk
-and the H-tree are routed, while the leaf nets route on M2 to M5. That
-underestimate is the likely cause of the slew misses, and of the register
-spread that grew from 41.5 ps at the clock stage to 60.9 ps routed. It has
-not been tested.
+clock stage sizes each leaf driver for at most 80 ps of slew at SS on
+placement estimates, with every clock wire at the resistance of M6 and M7.
+Run clock slew 1 timed the routed database of this run at SS three ways, in
+separate sessions, to see whether that layer choice explains the miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - ``gain_grid/_30152_/CLK`` (ps)
+     - register clock pins over 80 ps
+   * - placement estimate, clock wires at M6 and M7 (the clock stage's)
+     - 74.1
+     - 0
+   * - placement estimate, signal-layer resistance
+     - 76.1
+     - 0
+   * - extraction of the routed wires (ECO round 0)
+     - 99.0
+     - 30
+
+The layer of the estimate accounts for 2 ps of the 25 ps. The rest comes
+from the routed leaf nets themselves, whose wires and vias the estimate does
+not see, so the leaf drivers need about a third of margin on their slew
+target: 60 ps at TT is about 69 ps at SS extracted on these nets, which is
+about 52 ps on the estimate. The register spread that grew from 41.5 ps at the
+clock stage to 60.9 ps routed has not been traced to the same cause.
 
 5 Not run
 =========

@@ -888,6 +888,20 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild13.rst
+   * - clock slew 1
+     - 7
+     - slew at the clk_pix register pins of rebuild 13's routed database at
+       SS, in three sessions: placement estimate with the clock stage's
+       M6/M7 clock wires 74.1 ps at ``gain_grid/_30152_/CLK``, with
+       signal-layer resistance 76.1 ps, extracted 99.0 ps (30 pins over
+       80 ps)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild13.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

@@ -117,10 +117,10 @@ Open (signoff/pending lists each miss with its figure):
   trunk on M6 and M7 (rebuild 13) and the balanced tree
 - slew: one pin (line_buffer/place6222/A, 337.3 ps at SS against 320 ps) was left after ECO round 1, and round 2 was repairing it when the session ended; setup and hold pass the sign-off checks on that database (run signoff 4), not yet in a full run
 - clock slew at the register pins: 46 pins over 60 ps at TT after routing
-  (signoff 4); the clock stage estimates every clock wire at the resistance
-  of M6 and M7, while the leaf nets route on M2 to M5, which is the likely
-  cause of the slew and of the spread that grows after routing, not yet
-  tested
+  (signoff 4); the worst pin reads 74.1 ps at SS on the clock stage's
+  estimate and 99.0 ps extracted, and only 2 ps of that comes from the
+  estimate's layer (run clock slew 1), so the leaf drivers need a slew
+  target of about 52 ps at SS on the estimate, in place of 80 ps
 - the threshold-voltage recovery and the leakage record on the current flow:
   doc/leakage.rst holds the figures of the earlier flow (vt 6)
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
