@@ -687,6 +687,16 @@ level (run cts head 2) the stage ended at -9.7 ps, with the same clock
 figures. The clock script was not run on these databases, and neither was
 routed.
 
+Run clock slew 1 (rebuild13.rst) found the routed leaf nets a third slower
+than the placement estimate, so the leaf drivers would need about 52 ps of
+slew at SS on the estimate. Run cts head 3 tried that limit on the tree of
+cts head 2, with the taps left at 80 ps. Most leaf groups of up to 32
+registers reached no size within 52 ps, so their sizes fell back to the one
+of least slew, and the stage stopped with a segmentation fault in
+``swapMaster`` in the first balancing round. The groups need to be smaller,
+or the leaf nets faster, before such a limit can hold. The fault itself was
+not traced, and the limit was not adopted.
+
 7 Open
 ======
 

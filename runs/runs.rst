@@ -902,6 +902,21 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild13.rst
+   * - cts head 3
+     - 7
+     - as cts head 2 with the leaf drivers held to 52 ps of slew at SS on
+       the estimate (taps kept at 80 ps), on 6 threads: most groups of up
+       to 32 registers reach no size within 52 ps (leaf drivers "within
+       1091.6 ps", the error of a size over the limit), and the stage
+       crashed in ``swapMaster`` during the first balancing round, after a
+       round-0 spread of 42.2 ps; not adopted
+     - none
+     - none
+     - none
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
