@@ -120,7 +120,9 @@ Open (signoff/pending lists each miss with its figure):
   (signoff 4); the worst pin reads 74.1 ps at SS on the clock stage's
   estimate and 99.0 ps extracted, and only 2 ps of that comes from the
   estimate's layer (run clock slew 1), so the leaf drivers need a slew
-  target of about 52 ps at SS on the estimate, in place of 80 ps
+  target of about 52 ps at SS on the estimate, in place of 80 ps; most leaf
+  groups of up to 32 registers cannot reach it with the sizes offered, and
+  the clock stage crashed when it was tried (run cts head 3)
 - the threshold-voltage recovery and the leakage record on the current flow:
   doc/leakage.rst holds the figures of the earlier flow (vt 6)
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
