@@ -9,7 +9,7 @@ Clean rebuild of the designed tree (rebuild 13)
 of commit 86b8638 with an empty build folder, on 8 threads. It is the first
 run of the designed clock tree with the enable tree of the gate clones and
 with tree nets named apart from their buffers, through routing, extraction
-and the routed ECO. The session ended while the run was in its second ECO
+and the routed ECO. The session ended while the run was in its third ECO
 round, so it reached neither the threshold-voltage recovery nor the GDS,
 the views or ``signoff run``. Two sign-off checks and the clock script were
 run beside it on its databases, each in a clone of its own (runs ir 3 and
@@ -72,10 +72,11 @@ parasitics at global route, and the ECO's own extraction after routing.
      - 360 cells, 1,291 nets routed again, no marker; one slew miss left
        (``line_buffer/place6222/A``, 337.3 ps)
    * - ECO round 2
-     - cut
-     - none
-     - none
-     - 10 cells, 23 nets to route again when the session ended
+     - 25 min
+     - +7.6
+     - +5.0
+     - 10 cells, 23 nets routed again, no marker; the same slew pin left;
+       the third round was running when the session ended
 
 The net names check passed at the clock stage, and no extraction gave
 STA-1652, against 134 nets without parasitics in run rebuild 12.

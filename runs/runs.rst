@@ -852,12 +852,13 @@ standard-cell area without taps and macros.
      - 7
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
        commit 86b8638 (designed tree, enable tree, tree nets named apart),
-       cut by the end of the session in its second ECO round: placement
+       cut by the end of the session in its third ECO round: placement
        +0.7 ps; clock stage 322.5 ps latest, 82.0 ps skew, 41.5 ps spread;
        global route -64.3 ps and -11.3 ps before repair, -25.4 ps and
        -2.8 ps after one round; detailed route clean; extracted -25.1 ps
        and -15.0 ps with 4 slew misses; ECO round 1 +7.6 ps and +3.6 ps with
-       one slew miss; the clock script on that extraction 363.0 ps latest,
+       one slew miss, round 2 +7.6 ps and +5.0 ps with the same miss; the
+       clock script on the extraction of round 1 363.0 ps latest,
        102.3 ps skew, 60.9 ps spread at SS
      - +7.6 after ECO round 1
      - 0

@@ -13,7 +13,7 @@ configured over AXI4-Lite.
 
 The block is **not signed off**. No `make signoff` of the current flow has
 reached `signoff run`: run rebuild 13, a clean-checkout `make signoff` of
-commit 86b8638, was cut by the end of the session in its second routed ECO
+commit 86b8638, was cut by the end of the session in its third routed ECO
 round. The latest full `signoff run` is still run signoff 2
 (runs/signoff_run2.rst), of the flow at commits 413908e to 6b343ec, which ended
 in SIGNOFF FAIL on IR, setup and hold slack and slew. On rebuild 13's
@@ -115,7 +115,10 @@ Open (signoff/pending lists each miss with its figure):
   tried so far are the stock tree (signoff 2), the designed tree with the
   trunk left free on M4 to M7 (routes 7 and 8), the designed tree with the
   trunk on M6 and M7 (rebuild 13) and the balanced tree
-- slew: one pin (line_buffer/place6222/A, 337.3 ps at SS against 320 ps) was left after ECO round 1, and round 2 was repairing it when the session ended; setup and hold pass the sign-off checks on that database (run signoff 4), not yet in a full run
+- slew: one pin (line_buffer/place6222/A, 337.3 ps at SS against 320 ps) is
+  left after ECO rounds 1 and 2 (rebuild 13), which did not repair it; setup
+  and hold pass the sign-off checks after round 1 (run signoff 4), not yet in
+  a full run
 - clock slew at the register pins: 46 pins over 60 ps at TT after routing
   (signoff 4); the worst pin reads 74.1 ps at SS on the clock stage's
   estimate and 99.0 ps extracted, and only 2 ps of that comes from the
