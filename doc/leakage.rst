@@ -40,14 +40,16 @@ estimate. The standard-cell figures rest on the kit's characterised Liberty.
 3 Results
 =========
 
-The figures below come from run vt 6, the recovery on the routed database of
-run eco 2, which is the earlier flow with one round of the routed ECO. The
-recovery took the standard-cell leakage on the workload from 336.4 uW to
-177.4 uW, and the block's power check from 69.18 mW to 68.65 mW. An SLVT
-cell leaked 18.8 nW on average before the recovery against 0.14 nW for an RVT
-cell, so the 2,049 SLVT cells left still give 94% of the standard-cell
-leakage. Most of them (1,863) are at the top level of the netlist, where the
-clock tree keeps its flavour.
+The figures below come from run vt 8, the recovery on the routed database of
+run rebuild 13 (commit 86b8638, the designed clock tree) after three rounds
+of the routed ECO. The power check ran on that database before and after the
+recovery, beside the run. The recovery took the standard-cell leakage on the
+workload from 215.0 uW to 54.6 uW, and the block's power check from
+61.90 mW to 61.36 mW. The 740 SLVT cells left still give 81% of the
+standard-cell leakage. Most of them are in the clock network, whose 610
+cells keep their flavour. Setup at SS went from +7.6 ps to +5.0 ps and hold at FF stayed at
++5.0 ps, with the functional constraints and scan_en free. The earlier flow
+gave 336.4 uW and 177.4 uW in run vt 6.
 
 .. include:: leakage_tables.rst
 
@@ -56,9 +58,8 @@ clock tree keeps its flavour.
 
 The recovery's own log gives the Liberty leakage of the standard cells at TT
 as the plain mean of each cell's leakage states, without the workload's
-activity: 445.8 uW before and 235.4 uW after. The routed database of the
-current flow, with its designed clock tree, has not been through the
-recovery or the power check, so the figures above will change with it.
-Leakage at SS and FF is not recorded, because the budget is set at the
-typical corner. The leakage of the SRAM macros is not judged against any
-limit.
+activity: 282.7 uW before and 69.5 uW after. The shift-mode hold check of
+the recovery, the sign-off timing checks after it and scripts/vt_mix.py did
+not run on this database, because the session ended first. Leakage at SS
+and FF is not recorded, because the budget is set at the typical corner. The
+leakage of the SRAM macros is not judged against any limit.

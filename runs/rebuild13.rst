@@ -8,12 +8,12 @@ Clean rebuild of the designed tree (rebuild 13)
 ``make signoff SIGNOFF_ARGS=--record`` was started at 18:02 in a clean clone
 of commit 86b8638 with an empty build folder, on 8 threads. It is the first
 run of the designed clock tree with the enable tree of the gate clones and
-with tree nets named apart from their buffers, through routing, extraction
-and the routed ECO. The session ended while the run was in its third ECO
-round, so it reached neither the threshold-voltage recovery nor the GDS,
-the views or ``signoff run``. Two sign-off checks and the clock script were
-run beside it on its databases, each in a clone of its own (runs ir 3 and
-signoff 4, section 3).
+with tree nets named apart from their buffers, through routing, extraction and
+the routed ECO. The session ended while the run was in the shift-mode session
+of the threshold-voltage recovery, so it reached neither the GDS, the views
+nor ``signoff run``. Two sign-off checks and the clock script were run beside
+it on its databases, each in a clone of its own (runs ir 3 and signoff 4,
+section 3).
 
 2 Stages
 ========
@@ -76,7 +76,19 @@ parasitics at global route, and the ECO's own extraction after routing.
      - +7.6
      - +5.0
      - 10 cells, 23 nets routed again, no marker; the same slew pin left;
-       the third round was running when the session ended
+       the third round likewise
+   * - ECO round 3
+     - 21 min
+     - +7.6
+     - +5.0
+     - the same slew pin left; 6_eco written after three rounds
+   * - threshold-voltage recovery (run vt 8)
+     - 17 min
+     - +5.0
+     - +5.0
+     - 19,715 cells raised; SLVT 28.6% to 1.3%, RVT 62.7% to 93.5%;
+       Liberty leakage at TT 282.7 to 69.5 uW; 57,650 routed nets of equal
+       length before and after, 0 router markers
 
 The net names check passed at the clock stage, and no extraction gave
 STA-1652, against 134 nets without parasitics in run rebuild 12.
@@ -185,8 +197,9 @@ clock stage to 60.9 ps routed has not been traced to the same cause.
 5 Not run
 =========
 
-The threshold-voltage recovery, the GDS, the views, the pictures, the full
-``signoff run`` and the project's own checks did not run on this design,
+The shift-mode hold check of the recovery, the GDS, the views, the
+pictures, the full ``signoff run`` and the project's own checks did not run
+on this design,
 because the session ended first. The tree of this run is the designed tree
 of commit 86b8638, not the tree balanced on the register arrivals (runs cts
 12 to 17 and cts head 1 and 2), which the next full run takes.

@@ -13,8 +13,8 @@ configured over AXI4-Lite.
 
 The block is **not signed off**. No `make signoff` of the current flow has
 reached `signoff run`: run rebuild 13, a clean-checkout `make signoff` of
-commit 86b8638, was cut by the end of the session in its third routed ECO
-round. The latest full `signoff run` is still run signoff 2
+commit 86b8638, was cut by the end of the session in the shift-mode session
+of the threshold-voltage recovery. The latest full `signoff run` is still run signoff 2
 (runs/signoff_run2.rst), of the flow at commits 413908e to 6b343ec, which ended
 in SIGNOFF FAIL on IR, setup and hold slack and slew. On rebuild 13's
 databases, the sign-off IR check now passes (run ir 3), and its timing checks
@@ -47,10 +47,10 @@ record of run signoff 2.
 | clock slew at register pins, TT | 60 ps | 86.0 ps, 46 of 8,873 pins over (sign-off clocks check; port skew passes) | signoff 4 (86b8638) |
 | clk_ctl mean against clk_pix mean | within 30 ps | 15.6 ps at SS (routed); balanced tree 3.4 ps | rebuild 13; cts head 2 |
 | static IR drop per rail | at most 3% | VDD 2.87%, VSS 2.80% (sign-off check, routed database) | ir 3 (86b8638) |
-| power, sustained workload, TT | recorded | 69.7 mW (SRAM 44.9, clock 14.8) | signoff 2 |
-| SLVT share of placed cells | at most 35% | 30.8% in signoff 2; 3.6% after the recovery on the routed database of eco 2 | signoff 2, vt 6, scripts/vt_mix.py |
-| RVT share of placed cells | at least 30% | 61.1% in signoff 2; 91.2% after the recovery | signoff 2, vt 6, scripts/vt_mix.py |
-| standard-cell leakage at TT, sustained workload | recorded | 336.4 uW before, 177.4 uW after the recovery (doc/leakage.rst) | vt 6 (1f12949), power check on 6_eco and 6_final |
+| power, sustained workload, TT | recorded | 61.36 mW after the recovery (61.90 mW before) | power check on rebuild 13's databases (86b8638) |
+| SLVT share of placed cells | at most 35% | 28.6% before and 1.3% after the recovery | vt 8 in rebuild 13 (86b8638), the stage's count |
+| RVT share of placed cells | at least 30% | 62.7% before and 93.5% after the recovery | vt 8 in rebuild 13 |
+| standard-cell leakage at TT, sustained workload | recorded | 215.0 uW before, 54.6 uW after the recovery (doc/leakage.rst) | vt 8 in rebuild 13 (86b8638), power check on 6_eco and 6_final |
 | starting utilization | 54% | 54.0% (54.9% placed, 56.3% routed) | signoff 2, rebuild 13 |
 | line and branch coverage | at least 90% | 99.2% and 98.1% | signoff 2 |
 | cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
@@ -126,8 +126,10 @@ Open (signoff/pending lists each miss with its figure):
   target of about 52 ps at SS on the estimate, in place of 80 ps; most leaf
   groups of up to 32 registers cannot reach it with the sizes offered, and
   the clock stage crashed when it was tried (run cts head 3)
-- the threshold-voltage recovery and the leakage record on the current flow:
-  doc/leakage.rst holds the figures of the earlier flow (vt 6)
+- the threshold-voltage recovery ran on rebuild 13's ECO result (run vt 8:
+  setup 7.6 to 5.0 ps, hold 5.0 ps held, no wire changed) but its shift-mode
+  session, scripts/vt_mix.py and the sign-off checks after it did not run;
+  the leakage record (doc/leakage.rst) holds its figures
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
   put 13 buffers on the line-buffer copy slots in a different order, so the
   instance names and the placement differ between clean runs (runs rebuild
