@@ -9,11 +9,10 @@ Clean rebuild of the designed tree (rebuild 13)
 of commit 86b8638 with an empty build folder, on 8 threads. It is the first
 run of the designed clock tree with the enable tree of the gate clones and
 with tree nets named apart from their buffers, through routing, extraction and
-the routed ECO. The session ended while the run was in the shift-mode session
-of the threshold-voltage recovery, so it reached neither the GDS, the views
-nor ``signoff run``. Two sign-off checks and the clock script were run beside
-it on its databases, each in a clone of its own (runs ir 3 and signoff 4,
-section 3).
+the routed ECO. The session ended while the run wrote the views, after the
+threshold-voltage recovery, extraction and GDS, so it did not reach ``signoff
+run``. Two sign-off checks and the clock script were run beside it on its
+databases, each in a clone of its own (runs ir 3 and signoff 4, section 3).
 
 2 Stages
 ========
@@ -86,9 +85,10 @@ parasitics at global route, and the ECO's own extraction after routing.
      - 17 min
      - +5.0
      - +5.0
-     - 19,715 cells raised; SLVT 28.6% to 1.3%, RVT 62.7% to 93.5%;
-       Liberty leakage at TT 282.7 to 69.5 uW; 57,650 routed nets of equal
-       length before and after, 0 router markers
+     - 19,715 cells raised; SLVT 28.6% to 1.3%, RVT 62.7% to 93.5%
+       (scripts/vt_mix.py passes on 6_final.def); Liberty leakage at TT
+       282.7 to 69.5 uW; 57,650 routed nets of equal length before and
+       after, 0 router markers; shift-mode hold 8.3 ps kept
 
 The net names check passed at the clock stage, and no extraction gave
 STA-1652, against 134 nets without parasitics in run rebuild 12.
@@ -197,9 +197,8 @@ clock stage to 60.9 ps routed has not been traced to the same cause.
 5 Not run
 =========
 
-The shift-mode hold check of the recovery, the GDS, the views, the
-pictures, the full ``signoff run`` and the project's own checks did not run
-on this design,
-because the session ended first. The tree of this run is the designed tree
+The views, the pictures, the full ``signoff run`` and the project's own
+checks did not run on this design, because the session ended first. The
+tree of this run is the designed tree
 of commit 86b8638, not the tree balanced on the register arrivals (runs cts
 12 to 17 and cts head 1 and 2), which the next full run takes.

@@ -852,8 +852,8 @@ standard-cell area without taps and macros.
      - 7
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
        commit 86b8638 (designed tree, enable tree, tree nets named apart),
-       cut by the end of the session in the shift session of the
-       threshold-voltage recovery: placement
+       cut by the end of the session while writing the views, after the
+       recovery, extraction and GDS: placement
        +0.7 ps; clock stage 322.5 ps latest, 82.0 ps skew, 41.5 ps spread;
        global route -64.3 ps and -11.3 ps before repair, -25.4 ps and
        -2.8 ps after one round; detailed route clean; extracted -25.1 ps
@@ -923,8 +923,8 @@ standard-cell area without taps and macros.
      - 7
      - the vt stage of rebuild 13 on its ECO result (three rounds), 8
        threads, 837 s of passes: 19,715 cells raised, SLVT 28.6% to 1.3%,
-       RVT 62.7% to 93.5%, Liberty leakage at TT 282.7 to 69.5 uW; the
-       shift-mode session was cut by the end of the session
+       RVT 62.7% to 93.5%, Liberty leakage at TT 282.7 to 69.5 uW;
+       shift-mode hold 8.3 ps kept at every endpoint
      - 5.0 (7.6 before)
      - 0
      - 5.0 (5.0 before)

@@ -13,21 +13,21 @@ configured over AXI4-Lite.
 
 The block is **not signed off**. No `make signoff` of the current flow has
 reached `signoff run`: run rebuild 13, a clean-checkout `make signoff` of
-commit 86b8638, was cut by the end of the session in the shift-mode session
-of the threshold-voltage recovery. The latest full `signoff run` is still run signoff 2
-(runs/signoff_run2.rst), of the flow at commits 413908e to 6b343ec, which ended
-in SIGNOFF FAIL on IR, setup and hold slack and slew. On rebuild 13's
-databases, the sign-off IR check now passes (run ir 3), and its timing checks
-on the database of the first ECO round pass setup (+7.6 ps at SS) and hold
-(+3.6 ps at FF) in both modes at every corner, with one slew miss left, and its
-clocks check fails on clock slew at TT (86.0 ps against 60 ps on 46 register
-clock pins, run signoff 4). The routed designed tree misses the clock targets
-(363.0 ps latest insertion against 350). The tree balanced on the register
-arrivals, which main now builds (commit cda0332 and later), meets every clock
-target at the clock stage but has not been routed. The table gives the
-specification's targets against the latest figure of each, with its run and
-commit; runs/runs.rst lists every run, and runs/signoff.csv is still the figure
-record of run signoff 2.
+commit 86b8638, was cut by the end of the session after the ECO, the threshold-
+voltage recovery, extraction and GDS, while it wrote the views. The latest full
+`signoff run` is still run signoff 2 (runs/signoff_run2.rst), of the flow at
+commits 413908e to 6b343ec, which ended in SIGNOFF FAIL on IR, setup and hold
+slack and slew. On rebuild 13's databases, the sign-off IR check now passes
+(run ir 3), and its timing checks on the database of the first ECO round pass
+setup (+7.6 ps at SS) and hold (+3.6 ps at FF) in both modes at every corner,
+with one slew miss left, and its clocks check fails on clock slew at TT (86.0
+ps against 60 ps on 46 register clock pins, run signoff 4). The routed designed
+tree misses the clock targets (363.0 ps latest insertion against 350). The tree
+balanced on the register arrivals, which main now builds (commit cda0332 and
+later), meets every clock target at the clock stage but has not been routed.
+The table gives the specification's targets against the latest figure of each,
+with its run and commit; runs/runs.rst lists every run, and runs/signoff.csv is
+still the figure record of run signoff 2.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -48,7 +48,7 @@ record of run signoff 2.
 | clk_ctl mean against clk_pix mean | within 30 ps | 15.6 ps at SS (routed); balanced tree 3.4 ps | rebuild 13; cts head 2 |
 | static IR drop per rail | at most 3% | VDD 2.87%, VSS 2.80% (sign-off check, routed database) | ir 3 (86b8638) |
 | power, sustained workload, TT | recorded | 61.36 mW after the recovery (61.90 mW before) | power check on rebuild 13's databases (86b8638) |
-| SLVT share of placed cells | at most 35% | 28.6% before and 1.3% after the recovery | vt 8 in rebuild 13 (86b8638), the stage's count |
+| SLVT share of placed cells | at most 35% | 28.6% before and 1.3% after the recovery | vt 8 in rebuild 13 (86b8638), scripts/vt_mix.py on 6_final.def |
 | RVT share of placed cells | at least 30% | 62.7% before and 93.5% after the recovery | vt 8 in rebuild 13 |
 | standard-cell leakage at TT, sustained workload | recorded | 215.0 uW before, 54.6 uW after the recovery (doc/leakage.rst) | vt 8 in rebuild 13 (86b8638), power check on 6_eco and 6_final |
 | starting utilization | 54% | 54.0% (54.9% placed, 56.3% routed) | signoff 2, rebuild 13 |
@@ -116,7 +116,7 @@ Open (signoff/pending lists each miss with its figure):
   trunk left free on M4 to M7 (routes 7 and 8), the designed tree with the
   trunk on M6 and M7 (rebuild 13) and the balanced tree
 - slew: one pin (line_buffer/place6222/A, 337.3 ps at SS against 320 ps) is
-  left after ECO rounds 1 and 2 (rebuild 13), which did not repair it; setup
+  left after all three ECO rounds (rebuild 13), which did not repair it; setup
   and hold pass the sign-off checks after round 1 (run signoff 4), not yet in
   a full run
 - clock slew at the register pins: 46 pins over 60 ps at TT after routing
@@ -126,10 +126,11 @@ Open (signoff/pending lists each miss with its figure):
   target of about 52 ps at SS on the estimate, in place of 80 ps; most leaf
   groups of up to 32 registers cannot reach it with the sizes offered, and
   the clock stage crashed when it was tried (run cts head 3)
-- the threshold-voltage recovery ran on rebuild 13's ECO result (run vt 8:
-  setup 7.6 to 5.0 ps, hold 5.0 ps held, no wire changed) but its shift-mode
-  session, scripts/vt_mix.py and the sign-off checks after it did not run;
-  the leakage record (doc/leakage.rst) holds its figures
+- the sign-off checks after the threshold-voltage recovery: it ran on
+  rebuild 13's ECO result (run vt 8: setup 7.6 to 5.0 ps, hold 5.0 ps and
+  shift hold 8.3 ps held, no wire changed, scripts/vt_mix.py passes with SLVT
+  1.3% and RVT 93.5%), and the leakage record (doc/leakage.rst) holds its
+  figures, but `signoff run` did not reach the recovered database
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
   put 13 buffers on the line-buffer copy slots in a different order, so the
   instance names and the placement differ between clean runs (runs rebuild
