@@ -103,8 +103,8 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure):
 - one uninterrupted `make signoff` of the current flow to `signoff run`;
-  rebuild 13 was cut in its second ECO round, and main has since changed the
-  tree, so the next full run is of main
+  rebuild 13 was cut while it wrote the views, and main has since changed
+  the tree, so the next full run is of main
 - the clock tree: routed and extracted, the designed tree of rebuild 13 gives
   363.0 ps latest insertion, 102.3 ps skew, 60.9 ps register spread and an
   SRAM lead of up to 38.1 ps at SS, against 322.5, 82.0, 41.5 and 19.2 ps at
