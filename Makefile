@@ -23,7 +23,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -102,7 +102,12 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew early
+
+# The routed ECO's slew report parser takes its good case and must stop
+# on its bad one
+check-eco-slew:
+	$(OPENROAD) scripts/eco_slew_parse_test.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree, routing, GDS and views

@@ -1021,8 +1021,8 @@ then as measured in run cts 10 with placement parasitics.
    * - leaf
      - clock gate clone or leaf buffer, sized by arrival
      - centre of its register group
-     - up to 40 um
-     - at most 32 registers
+     - up to 30 um
+     - at most 24 registers
      - 43
      - 29.2
    * - total, register mean
@@ -1044,9 +1044,15 @@ wire up the strip takes about as long as a level.
 
 The leaf drivers are sized first, behind full-size taps, by the clock arrival
 at their outputs. The leaf drivers of a clock aim at the arrival that nine in
-ten of them can reach with at most 80 ps of slew at SS, which keeps the
-register clock pins under 60 ps at TT, and the last tenth drive as fast as
-they can. A common arrival that every leaf driver must reach would let one far
+ten of them can reach with at most 52 ps of slew at SS on the clock stage's
+estimate, and the last tenth drive as fast as they can. The limit keeps the
+register clock pins under 60 ps at TT once routed: on the extracted design of
+rebuild 13 a register pin read about 1.15 times its TT slew at SS, and a
+routed leaf net about 1.33 times the clock stage's estimate, so 60 ps at TT is
+about 69 ps at SS extracted and 52 ps on the estimate. On that design, with
+80 ps on the estimate and groups of 32 registers within 40 um, five leaf
+drivers passed 60 ps at TT (up to 86.0 ps), all of them clock gates of 22 or
+32 registers with 52 to 76 um of half-perimeter. A common arrival that every leaf driver must reach would let one far
 group slow all the others onto their weakest cells. The taps are then
 measured in every size with the leaf drivers in place, by the mean arrival at
 the outputs of their leaf drivers, so that the slew of a small tap counts,
@@ -1061,7 +1067,8 @@ sizes of its leaf drivers, that brings the earliest and latest register of
 every leaf driver nearest the register mean, at the worse of SS and FF and
 for the worst leaf driver of the tap. A size change is predicted from the
 measured sizes, offset so that the present size gives the present arrival.
-A tap takes no size whose slew passed 80 ps when it was measured, because the
+A tap takes no size whose slew passed 80 ps when it was measured (the taps
+drive only leaf driver inputs, so they keep the 80 ps), because the
 leaf driver sizes were measured behind full-size taps and do not hold behind a
 slow edge. The round with the least register spread is kept. A strip tap with
 one or two light leaf drivers needs more delay than any buffer gives at so
@@ -1224,16 +1231,16 @@ all at FF. The clock script reports the offset at both corners.
 Each unit has a ``pdc_clock_gate`` on ``clk_pix``, enabled by
 ``pipe_enable``. Synthesis gives one gate to each enable, and the largest gates
 clock over a thousand registers spread across half the core. Before the tree is
-built, the flow therefore clones each gate once for each group of at most 32 of
-its registers within 40 um (a median split of the registers by location), and
+built, the flow therefore clones each gate once for each group of at most 24 of
+its registers within 30 um (a median split of the registers by location), and
 places each clone at the centre of its group. A clone is the same function on
 the same clock, enable and test-enable nets, so every register keeps its clock
 function. The registers on ``clk_pix`` without a gate are grouped the same way,
 and each group gets a leaf buffer. A group of eight or fewer registers may
-span 80 um before it is split, because a leaf driver of one or two registers
+span 60 um before it is split, because a leaf driver of one or two registers
 runs ahead of the others even on the slowest cell offered. In the placement of
-the runs, the 73 gates and 770 ungated registers give 464 leaf
-drivers.
+rebuild 13, the 73 gates and 770 ungated registers give 694 leaf drivers on
+``clk_pix`` (run cts leaf 2), against 512 with groups of 32 within 40 um.
 
 A leaf driver drives its registers directly, with no buffer below it, so that
 every register sits behind exactly one leaf driver. The SS delay of some of

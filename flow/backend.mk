@@ -26,7 +26,7 @@ route: cts
 
 # Timing repair on the extracted routed design, a round at a time
 eco: route
-	$(STAGE) eco --inputs $(BUILD)/5_route.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl \
+	$(STAGE) eco --inputs $(BUILD)/5_route.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/eco_slew.tcl \
 	    --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef -- \
 	    env FLOW_BUILD=$(BUILD) flow/eco.sh
 

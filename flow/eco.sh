@@ -18,10 +18,13 @@ ECO_STEP=extract ECO_IN=$database ECO_SPEF=$build/6_eco.round0.spef \
     ECO_FIGURES=$build/6_eco.round0.figures ECO_REPORT=$build/6_eco.round0 \
     openroad_step $build/6_eco.round0.extract.log
 
-# Repair rounds while setup, hold, slew or capacitance miss
+# Repair rounds while setup, hold, slew or capacitance miss, and while a
+# round still changes the figures (rebuild 13's third round repeated its
+# second to the digit)
 while read -r setup hold slew cap < "$build/6_eco.round$round.figures" &&
       { awk "BEGIN { exit !($setup < 0 || $hold < 0) }" || [ "$slew" -gt 0 ] || [ "$cap" -gt 0 ]; } &&
-      [ "$round" -lt "$rounds" ]; do
+      [ "$round" -lt "$rounds" ] &&
+      { [ "$round" -lt 1 ] || ! cmp -s "$build/6_eco.round$round.figures" "$build/6_eco.round$((round - 1)).figures"; }; do
     previous=$round
     round=$((round + 1))
     ECO_STEP=repair ECO_IN=$database ECO_SPEF=$build/6_eco.round$previous.spef \

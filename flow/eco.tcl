@@ -16,6 +16,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/fill.tcl
+source flow/lib/eco_slew.tcl
 
 set_thread_count $threads
 suppress_message STA 1212
@@ -98,6 +99,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Loads still over the slew limit on the extracted parasitics get a
+# buffer half way from their driver (flow/lib/eco_slew.tcl)
+split_slew_nets $::env(ECO_OUT).slew.txt
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10

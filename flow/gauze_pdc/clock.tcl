@@ -10,11 +10,16 @@ set tree_buffer   BUFx24_ASAP7_75t_SL
 set trunk_segment 200.0
 
 # Leaf drivers, sized later by the arrival at their outputs, with at
-# most leaf_slew ps of slew at SS, which keeps the register clock pins
-# under the 60 ps at TT
+# most leaf_slew ps of slew at SS on this stage's estimate, which keeps
+# the register clock pins under the 60 ps at TT once routed. At SS a
+# register pin reads about 1.15 times its TT slew, and a routed leaf net
+# about 1.33 times the estimate (the specification's clock section), so
+# 60 ps at TT is 69 ps at SS extracted and 52 ps on the estimate. The
+# taps drive only leaf driver inputs and keep tap_slew.
 set leaf_gate     ICGx5_ASAP7_75t_SL
 set leaf_buffer   BUFx12f_ASAP7_75t_SL
-set leaf_slew     80.0
+set leaf_slew     52.0
+set tap_slew      80.0
 set gate_sizes {
     ICGx1_ASAP7_75t_R   ICGx1_ASAP7_75t_SL      ICGx2_ASAP7_75t_SL      ICGx3_ASAP7_75t_SL
     ICGx4_ASAP7_75t_SL  ICGx4DC_ASAP7_75t_SL    ICGx5_ASAP7_75t_SL      ICGx5p33DC_ASAP7_75t_SL
@@ -127,8 +132,8 @@ foreach inst [$block getInsts] {
 # buffer, so that every register sits behind exactly one leaf driver
 # that drives it directly. A clone has the gate's clock, enable and test
 # enable nets, so each register keeps the same clock function.
-set clone_size 32
-set clone_span 40.0
+set clone_size 24
+set clone_span 30.0
 
 # A group of a few registers may span twice as far before it is split,
 # because a leaf driver of one or two registers runs ahead of the others
@@ -699,7 +704,7 @@ foreach buffer $level_3 {
 # arrival and slew. Each tap takes the size that lets its leaf drivers
 # bring their earliest and latest registers nearest the register mean,
 # at the worse corner and for the worst leaf driver. A tap takes no size
-# whose slew passed leaf_slew when it was measured, since the sizes of
+# whose slew passed tap_slew when it was measured, since the sizes of
 # its leaf drivers were measured behind a full-size tap. Each round is
 # legalized and timed again, and the round with the smallest spread is
 # kept.
@@ -837,7 +842,7 @@ proc balance_taps {} {
         set best ""
         set best_cost {1e9 1e9}
         dict for {master_name figure} $figures {
-            if {[dict get $figure slew] > $::leaf_slew} {
+            if {[dict get $figure slew] > $::tap_slew} {
                 continue
             }
             set shift {}
@@ -859,6 +864,10 @@ proc balance_taps {} {
                 set best [list $master_name $sizes]
                 set best_cost [list $worst $total]
             }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 68 "[$tap getName]: no size within $::tap_slew ps of slew, size kept"
+            continue
         }
         lassign $best master_name sizes
         $tap swapMaster [[ord::get_db] findMaster $master_name]
