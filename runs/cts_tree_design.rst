@@ -727,3 +727,68 @@ the register clock pins was not checked at TT. At SS the largest, 83.8 ps at
 was not repeated. Its first balancing round started from the same tree as in
 runs cts 13 to 16, which gave 35.3 ps, mean SS 281.6 ps and FF 204.8 ps to the
 digit in all five.
+
+9 Slew at the register clock pins
+=================================
+
+The sign-off clock check failed on rebuild 13's database after ECO round 1
+(run signoff 4): 46 of 8,873 register clock pins over 60 ps at TT, the worst
+86.0 ps at ``gain_grid/_30152_/CLK``. The tree had sized its leaf drivers for
+80 ps at SS on the clock stage's estimate. On that database the pin reads
+74.1 ps at SS on the estimate, 76.1 ps with signal-layer resistance and 99.0
+ps extracted (run clock slew 1), so a routed leaf net is about 1.33 times
+slower than the estimate, and a register pin at SS reads about 1.15 times its
+TT slew. Per leaf driver (run leaf slew 1) the misses came from five drivers:
+four gain-grid entry gates of 22 registers over 55 to 76 um of half-perimeter,
+three of them on ``ICGx6p67DC``, and one pd-locator clone of 32 registers on
+``ICGx8DC``, the largest gate.
+
+60 ps at TT is then about 69 ps at SS extracted and 52 ps on the estimate.
+With groups of 32 registers within 40 um, most leaf drivers reach no size
+within 52 ps, and a tap with no size inside the limit crashed the stage in
+``swapMaster`` (run cts head 3). The stage now keeps the leaf limit for the
+leaf drivers alone, 52 ps, gives the taps their own 80 ps (they drive only
+leaf driver inputs), keeps a tap's size when none is inside its limit
+(FLW-0068), and groups at most 24 registers within 30 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - groups
+     - clk_pix leaf drivers
+     - latest (ps, SS)
+     - skew (ps, SS)
+     - spread (ps, SS / FF)
+     - setup after the stage (ps)
+   * - cts head 2
+     - 32 within 40 um, 80 ps
+     - 512
+     - 301.1
+     - 48.0
+     - 24.6 / 20.3
+     - -9.7
+   * - cts leaf 1
+     - 16 within 30 um, 52 ps
+     - 897
+     - 312.2
+     - 70.5
+     - 38.4 / 31.9
+     - -12.1
+   * - cts leaf 2
+     - 24 within 30 um, 52 ps
+     - 694
+     - 295.0
+     - 51.9
+     - 34.5 / 21.6
+     - -35.7
+
+Every leaf driver of cts leaf 1 and 2 found a size within 52 ps. The tighter
+limit costs register spread: the leaf drivers may no longer take a slow edge
+to come out late, so an early group behind a fast tap stays early (the worst
+in cts leaf 2 is ``line_buffer/pipe_gate.gate_clone_21`` at -35.0 ps). Cts
+leaf 2 was adopted (commit 1280cf7) for its smaller spread and skew. Its
+global route (run route leaf 2) reached -17.9 ps after two repair rounds, with
+37.3 ps of spread at SS and 25.2 ps at FF on the global routes, and it was not
+detailed-routed. The TT slew of the routed tree is measured by the full run of
+that commit.

@@ -9,7 +9,9 @@ The floorplan and placement stages stop on four faults: a name in the SDC that
 matches nothing, an endpoint or register that the SDC leaves untimed, an
 illegal macro placement and an unconnected supply. The clock stage also stops
 on a net that has the name of an instance, since the SPEF reader takes the
-net's internal nodes for pins of that instance. Each check was run once on
+net's internal nodes for pins of that instance. The routed ECO stops on any
+line of the timer's slew report that it cannot read, since it buffers the
+pins that the report lists (flow/lib/eco_slew.tcl). Each check was run once on
 a bad input made from the placed database of place 3, in a separate OpenROAD
 session, and each stopped the session.
 
@@ -41,6 +43,11 @@ The inputs and the lines that the checks printed are listed below.
        names of their buffers
      - ``[WARNING FLW-0130] net clk_ctl_delay_8 has the name of an instance``,
        then ``[ERROR FLW-0131] 134 nets named as instances``
+   * - slew report of the routed ECO
+     - tests/cases/eco_slew/bad.txt, a violator line without its slack
+       (``make check-eco-slew``, which also reads the good case
+       tests/cases/eco_slew/good.txt as one pin at 337.3 ps)
+     - ``[ERROR FLW-0084] unparsed line of the slew report bad.txt: ...``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check

@@ -932,6 +932,81 @@ standard-cell area without taps and macros.
      - 0 router markers, no wire changed
      - not recorded
      - rebuild13.rst
+   * - leaf slew 1
+     - 7
+     - TT slew at the register clock pins of each leaf driver on the
+       extracted database of rebuild 13's ECO round 1 (80 ps on the
+       estimate, groups of 32 within 40 um): five leaf drivers over 60 ps,
+       gain-grid entry gates of 22 registers (86.0, 81.0, 66.1 and 61.9 ps,
+       half-perimeter 55 to 76 um, three of them ``ICGx6p67DC``) and one
+       pd-locator clone of 32 registers (79.0 ps, 51.7 um, ``ICGx8DC``)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - cts_tree_design.rst
+   * - cts leaf 1
+     - 7
+     - clock stage of commit 1280cf7's clock script on rebuild 13's
+       placement, 3 threads, with groups of at most 16 registers within
+       30 um, leaf drivers held to 52 ps on the estimate and taps to 80 ps:
+       897 clk_pix leaf drivers, every one within 52 ps; latest 312.2 ps,
+       skew 70.5 ps, register spread 38.4 ps at SS and 31.9 ps at FF; not
+       adopted
+     - -12.1
+     - -274.4
+     - 6.4
+     - none
+     - not routed
+     - not recorded
+     - cts_tree_design.rst
+   * - cts leaf 2
+     - 7
+     - as cts leaf 1 with groups of at most 24 registers within 30 um (the
+       settings of commit 1280cf7): 694 clk_pix leaf drivers, every one
+       within 52 ps; latest 295.0 ps, skew 51.9 ps, register spread 34.5
+       ps at SS and 21.6 ps at FF, SRAM lead 13.3 to 19.4 ps; worst path
+       the ``pipe_enable`` input budget to a gate clone's enable (``ICGx8DC``,
+       80.4 ps of setup time)
+     - -35.7
+     - -329.6
+     - 5.5
+     - none
+     - not routed
+     - 8,134.0
+     - cts_tree_design.rst
+   * - route leaf 2
+     - 7
+     - global route of cts leaf 2 on 6 threads: -60.9 / -13.4 ps on the
+       first routes, -46.0 / +5.4 ps after one repair round (a line-buffer
+       address path of 863 ps to an SRAM macro), -17.9 / +7.3 ps after two;
+       clock figures on the global routes: latest 309.4 ps, skew 57.8 ps,
+       register spread 37.3 ps at SS and 25.2 ps at FF, SRAM lead 12.4 to
+       22.3 ps; stopped before detailed routing
+     - -17.9
+     - none
+     - 7.3
+     - none
+     - not detailed-routed
+     - not recorded
+     - cts_tree_design.rst
+   * - eco slew 1
+     - 7
+     - flow/lib/eco_slew.tcl on rebuild 13's ECO round 2 database and its
+       extraction: the one pin over the slew limit
+       (``line_buffer/place6222/A``, 337.3 ps at SS behind 158 um of wire
+       from a ``BUFx16f``) gets a buffer at (153.7, 150.9) um, half way from
+       its driver; the rest of the net falls from 36.4 to 15.4 fF of wire
+       on the placement estimate; not routed
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - flow_checks.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
