@@ -123,17 +123,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# The new and resized cells keep one site free on each side. In rebuild
-# 15 the first ECO round legalized them against the routed cells with no
-# gap, and its detailed route stopped in the second optimization
-# iteration with DRT-1231 (gain_grid/_31213_/SE has no access point).
-set moved [lmap inst [$block getInsts] {
-    expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}
-}]
-set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 detailed_placement -max_displacement {3000 400}
-set_placement_padding -instances [get_cells $moved] -left 0 -right 0
-utl::info FLW 95 "[llength $moved] new and resized cells legalized with one site on each side"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
