@@ -1007,6 +1007,87 @@ standard-cell area without taps and macros.
      - none
      - none
      - flow_checks.rst
+   * - rebuild 14
+     - 7
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+       dafd281 (the balanced tree, leaf drivers for 80 ps), 8 threads: placed
+       +1.0 ps; clock stage -14.4 / +1.9 ps, latest 301.5 ps, skew 53.7 ps,
+       spread 31.2 / 21.8 ps; global route -70.3 ps, then -46.7, -48.8 and
+       -48.1 ps after three repair rounds, and the route stage stopped at
+       its gate (FLW-0072); worst path from the ``rst_pix_n`` input budget
+       through ``pipe_enable`` to an ``ICGx4DC`` enable
+     - -48.1
+     - -2,015.0
+     - 3.5
+     - none
+     - not detailed-routed
+     - 8,136.2
+     - rebuild14_15.rst
+   * - rebuild 14 continued
+     - 7
+     - rebuild 14 past its gate by hand, not through make's chain: detailed
+       route on its 5_1_grt.odb (0 markers), flow/eco.sh of dafd281
+       (extracted -25.1 / -5.3 ps and 6 slew misses; round 1 rerouted 1,699
+       nets in 1,815 s: +17.3 / +3.8 ps, 0 misses), then ``make -o route -o
+       eco signoff``: recovery raised 19,520 cells (SLVT 28.8% to 1.4%, RVT
+       62.6% to 93.5%, setup +17.3 to +5.0 ps); clock script on the final
+       database: latest 326.0 ps, skew 79.7 ps, spread 45.0 / 32.6 ps, SRAM
+       lead up to 34.8 ps at SS; reset, scan flush, Vt mix and utilization
+       pass
+     - 5.0 (17.3 before the recovery)
+     - 0
+     - 3.8
+     - none
+     - 0 router markers
+     - 8,141.2
+     - rebuild14_15.rst
+   * - signoff 5
+     - 7
+     - ``signoff run --only slack,electrical,clocks -D database=6_eco`` on
+       rebuild 14 continued before the recovery: every slack, electrical and
+       clocks item passes (clock slew at TT 59.3 ps at
+       ``gain_grid/_30031_/CLK``, 0 of 8,873 pins over; ``clk_pix`` port
+       skew 39.4 ps against 45.45 ps); the checks fail only on their pending
+       rows, which nothing fails under
+     - +17.3 (SS, both modes)
+     - none
+     - 3.8 (FF, both modes)
+     - none
+     - none
+     - none
+     - rebuild14_15.rst
+   * - signoff 6
+     - 7
+     - the ``signoff run`` of rebuild 14 continued on its final database:
+       SIGNOFF FAIL, 22 checks passed; fails: slack (setup -0.9 ps at SS on
+       10 endpoints, ``m_axis_tready`` to ``stream_out/_1525_/D``), ir (VDD
+       3.71%), drc (one V1.S.2 marker), record (runs/signoff.csv is signoff
+       2's), and clocks and electrical on their pending rows alone
+     - -0.9
+     - none
+     - 3.8
+     - none
+     - one V1.S.2 marker on 100 windows
+     - 8,141.2
+     - rebuild14_15.rst
+   * - rebuild 15
+     - 7
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+       1280cf7 (leaf drivers for 52 ps in groups of 24), 8 threads: placed
+       +1.0 ps; clock stage -20.0 / +5.8 ps, latest 300.1 ps, skew 54.5 ps,
+       spread 30.4 / 28.0 ps; global route -76.6 ps, -34.9 ps after one
+       round; detailed route 0 markers in 31 minutes; extracted -3.8 / -8.9
+       ps, 9 slew misses; ECO round 1 split 5 nets and stopped in its
+       detailed route with DRT-1231 (``gain_grid/_31213_/SE`` has no access
+       point); run again from the ECO with one free site beside each moved
+       cell (commit 3c1c1ed), same stop; reverted (a48970b)
+     - -3.8 (extracted)
+     - none
+     - -8.9 (extracted)
+     - none
+     - 0 markers before the ECO
+     - 8,180.0 (global route)
+     - rebuild14_15.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
@@ -1025,7 +1106,8 @@ to a palette of 216 colours, which keeps it near 100 KB at 1,600 pixels wide.
 The pictures are generated files and must not be edited by hand.
 
 The pictures, their targets and the databases they are drawn from are listed
-below. All three come from run rebuild 1.
+below. All three come from run rebuild 14 continued (the pictures drawn by
+``make -o route -o eco signoff`` in that run's checkout).
 
 .. list-table::
    :header-rows: 1
@@ -1060,9 +1142,11 @@ below. All three come from run rebuild 1.
        tree highlighted, the wires behind the gates in grey and the registers
        faint in blue
 
-In the placement of rebuild 1 the disparity unit (8,700 cells) sits at the
-west end of the cell band and the gain grid (16,269 cells) fills the
-south-east, while section 8.3 of the specification puts the disparity unit in
+The placement of rebuild 14 keeps the arrangement that rebuild 1 had; the
+figures of the rest of this paragraph are rebuild 1's, read from its
+pictures, which rebuild 14's replaced. In the placement of rebuild 1 the
+disparity unit (8,700 cells) sits at the west end of the cell band and the
+gain grid (16,269 cells) fills the south-east, while section 8.3 of the specification puts the disparity unit in
 the east half. The routed picture shows M6 carrying the east-west wiring over
 the macro row. The router's own lengths agree: M6 has 195 mm of the 603 mm of
 signal wire, M4 162 mm, M3 111 mm, M2 94 mm, M5 38 mm and M7 3 mm. In the
