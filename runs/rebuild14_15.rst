@@ -131,7 +131,13 @@ folder that holds the lock, so the lock was not compared in this run.
   gave +5.0 ps at SS after its swaps, the 5 ps margin that the specification
   gives it, so the sign-off timer reads this path about 6 ps slower than the
   recovery did. Before the recovery the same database passed with +17.3 ps
-  (signoff 5). Why the two timers part by 6 ps here was not traced.
+  (signoff 5). Why the two timers part by 6 ps here was not traced. One
+  candidate, not checked: the SDC times the input budgets from the register
+  that the sign-off helper ``at_mean_arrival`` finds nearest the mean arrival
+  at every corner of the session. The sign-off times SS alone and launched
+  this input at ``gain_grid/_30307_/CLK`` (290.9 ps, against a mean of
+  267.7 ps in signoff 5), while the recovery times SS and FF in one session,
+  where another register may be nearer at both corners.
 - IR: VDD peaks at a tap buffer of the balanced tree in the cell band, at 3.71%
   against the 3% limit; VSS passes. Rebuild 13's designed tree gave 2.87% on
   VDD (run ir 3). The grid was not changed for the new tree.
