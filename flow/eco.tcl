@@ -26,10 +26,18 @@ set corners {SS FF}
 read_corner_liberty $corners
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-read_checked_sdc constraints/$design.func.sdc
 set_kit_rc
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
+
+# The SDC times the port budgets from the register that the sign-off
+# helper at_mean_arrival finds nearest the mean clock arrival when the SDC
+# is read, so it is read after the extracted parasitics, as the sign-off
+# reads it. Read before them, the reference moved by 6 ps against the
+# sign-off's on rebuild 14's final database (runs/rebuild14_15.rst).
+proc read_sdc_after_parasitics {} {
+    read_checked_sdc constraints/$::design.func.sdc
+}
 
 # ----------------------------------------------------------------------
 # Extraction and figures
@@ -40,6 +48,7 @@ if {$step eq "extract"} {
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
     read_corner_spef $corners $::env(ECO_SPEF)
+    read_sdc_after_parasitics
 
     # The fanout count is left out: it crashed the timer in this version
     # (sta::CheckFanouts), and repair_design covers fanout with the rest
@@ -76,6 +85,7 @@ if {$step eq "write"} {
 # ----------------------------------------------------------------------
 
 read_corner_spef $corners $::env(ECO_SPEF)
+read_sdc_after_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment

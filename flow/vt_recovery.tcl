@@ -54,8 +54,11 @@ set corners {SS FF}
 read_corner_liberty $corners
 read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
-read_checked_sdc constraints/$design.[expr {$step eq "shift" ? "shift" : "func"}].sdc
+# The parasitics come before the SDC, whose port budgets count from the
+# register nearest the mean clock arrival when it is read, as in the
+# sign-off (runs/rebuild14_15.rst)
 read_corner_spef $corners $build_dir/6_eco.spef
+read_checked_sdc constraints/$design.[expr {$step eq "shift" ? "shift" : "func"}].sdc
 set block [ord::get_db_block]
 utl::info FLW 111 "$step step on $threads threads"
 

@@ -131,13 +131,41 @@ folder that holds the lock, so the lock was not compared in this run.
   gave +5.0 ps at SS after its swaps, the 5 ps margin that the specification
   gives it, so the sign-off timer reads this path about 6 ps slower than the
   recovery did. Before the recovery the same database passed with +17.3 ps
-  (signoff 5). Why the two timers part by 6 ps here was not traced. One
-  candidate, not checked: the SDC times the input budgets from the register
-  that the sign-off helper ``at_mean_arrival`` finds nearest the mean arrival
-  at every corner of the session. The sign-off times SS alone and launched
-  this input at ``gain_grid/_30307_/CLK`` (290.9 ps, against a mean of
-  267.7 ps in signoff 5), while the recovery times SS and FF in one session,
-  where another register may be nearer at both corners.
+  (signoff 5). The cause is the order in which the flow read the SDC and the
+  parasitics. The SDC times the port budgets from the register that the
+  sign-off helper ``at_mean_arrival`` finds nearest the mean clock arrival
+  when the SDC is read. The sign-off reads its extraction first; the ECO and
+  the recovery read the SDC first, before any parasitics. The path timed on
+  the final database with the sign-off's SS extraction (run sdc order 1):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - order
+       - corners in the session
+       - reference register (arrival at SS)
+       - slack (ps)
+     * - parasitics, then SDC
+       - SS
+       - ``gain_grid/_30307_/CLK`` (290.9 ps)
+       - -0.9
+     * - parasitics, then SDC
+       - SS and FF
+       - ``gain_grid/_30564_/CLK`` (291.5 ps)
+       - -1.5
+     * - SDC, then parasitics
+       - SS
+       - ``stream_in/_2635_/CLK`` (278.1 ps)
+       - +12.0
+     * - SDC, then parasitics
+       - SS and FF
+       - ``pd_locator/_6315_/CLK`` (284.9 ps)
+       - +5.1
+
+  The last row is the recovery's session and its +5.0 ps; the first is the
+  sign-off's. flow/eco.tcl and flow/vt_recovery.tcl now read the parasitics
+  before the SDC, which with both corners in one session is 0.6 ps more
+  pessimistic than the sign-off on this path.
 - IR: VDD peaks at a tap buffer of the balanced tree in the cell band, at 3.71%
   against the 3% limit; VSS passes. Rebuild 13's designed tree gave 2.87% on
   VDD (run ir 3). The grid was not changed for the new tree.
@@ -247,9 +275,15 @@ resized cells was then given one free site on each side (commit 3c1c1ed, the
 same tree as the commit the run pulled), and ``make signoff
 SIGNOFF_ARGS=--record`` was run again in the same checkout, which kept every
 stage through routing by its inputs and started from the ECO. Round 1 stopped
-with the same line, so the padding was taken out again (commit a48970b). The
-cause was not found: the run keeps no database of the failed round, and no
-session was left to repeat it. Rebuild 13's and rebuild 14's ECO rounds,
+with the same line, so the padding was taken out again (commit a48970b).
+
+The repair step of that round was repeated with the database written just
+before the detailed route (run eco drt 1). ``gain_grid/_31213_`` and its
+neighbours in the row were not changed by the repair; its ``D`` pin is on
+``net5628``, a 48-load net from ``place5628`` (``BUFx3``) that the round
+routes again, and its ``SE`` pin on ``net7192``, whose wire the round keeps.
+The router thus loses the access of a pin on a kept net next to a pin on a
+rerouted one. The cause in the router was not found. Rebuild 13's and rebuild 14's ECO rounds,
 without the slew split, rerouted 1,291 and 1,699 nets with no such stop.
 Whether the split, the new tree or the placement brings it on is open.
 

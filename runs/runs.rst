@@ -1088,6 +1088,34 @@ standard-cell area without taps and macros.
      - 0 markers before the ECO
      - 8,180.0 (global route)
      - rebuild14_15.rst
+   * - sdc order 1
+     - 7
+     - the path ``m_axis_tready`` to ``stream_out/_1525_/D`` on rebuild 14
+       continued's final database with the sign-off's SS extraction, in four
+       sessions: parasitics before the SDC -0.9 ps (SS alone, the sign-off's
+       order) and -1.5 ps (SS and FF), SDC before the parasitics +12.0 ps
+       and +5.1 ps (the recovery's order); the port budgets count from the
+       register that ``at_mean_arrival`` picks when the SDC is read
+     - -0.9 to +12.0
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild14_15.rst
+   * - eco drt 1
+     - 7
+     - the repair step of rebuild 15's ECO round 1 again, with its database
+       written before the detailed route: ``gain_grid/_31213_`` and its row
+       neighbours unchanged, its ``D`` net (``net5628``, 48 loads) to be
+       routed again and its ``SE`` net kept; stopped during detailed routing
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild14_15.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
