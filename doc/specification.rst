@@ -1687,7 +1687,11 @@ changes no wire. The stage checks this for every pair of masters that it uses
 and compares the routed wires of every net before and after.
 
 The design is timed on the extraction of the ECO stage, which stays exact
-because no wire moves. Both corners (SS and FF) are loaded with the functional
+because no wire moves. The extraction is read before the constraints, as the
+sign-off reads its own: the port budgets count from the register that
+``at_mean_arrival`` finds nearest the mean clock arrival when the constraints
+are read, and read before any parasitics that register moved the input budget
+of ``m_axis_tready`` by 6 ps against the sign-off's (run sdc order 1). Both corners (SS and FF) are loaded with the functional
 constraints, their derates and uncertainty, and ``scan_en`` is left free, so
 that the scan inputs of the flops are checked for hold together with the
 functional inputs. A second session applies the same swaps to the ECO
@@ -1752,7 +1756,10 @@ The margins that a swap must leave are derived below.
      - The hold margin is kept for setup as well. The extraction and the
        timer of the stage are those of sign-off, which agreed exactly on the
        routed design (-62.1 ps in runs eco 1 and signoff 2), so no margin is
-       kept for them.
+       kept for them. With the constraints read before the extraction, the
+       stage read +5.0 ps where the sign-off read -0.9 ps on rebuild 14
+       (signoff 6); the order is now the sign-off's, and no full run has
+       been made with it.
    * - slew, at SS
      - the Liberty limit
      - A raised driver's output slew grows with its delay, so a candidate's

@@ -117,8 +117,10 @@ Open (signoff/pending lists each miss with its figure and attempts):
   the record of run signoff 2 (gauze_pdc:record)
 - setup after the recovery: -0.9 ps at SS on 10 endpoints by the sign-off
   timer, where the recovery's own timing left +5.0 ps (signoff 6,
-  gauze_pdc:slack); the recovery's 5 ps margin did not cover the difference
-  on an input-budget path through a hold delay cell
+  gauze_pdc:slack). The cause was found (run sdc order 1): the ECO and the
+  recovery read the SDC before the parasitics, so the port budgets counted
+  from another reference register than the sign-off's. Both now read the
+  parasitics first (commit 0bfdf3b); no full run has been made with it
 - static IR drop on VDD: 3.71% at a tap buffer of the balanced tree
   (gauze_pdc:ir); the designed tree gave 2.87% (run ir 3), and the grid was not
   changed for the new tree
