@@ -179,7 +179,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the four-state reset check beside the flow through placement with its stop
 conditions, and then the floorplan check, the scan flush, the Vt mix, the
-utilization check and `signoff run --early` on the placed database side by
+utilization check, the routed ECO's slew-report parser on its good and bad
+cases and `signoff run --early` on the placed database side by
 side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
 commit 834a658 with an empty build folder, run at low priority beside an
 8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `make place` runs the flow to
