@@ -165,7 +165,11 @@ folder that holds the lock, so the lock was not compared in this run.
   The last row is the recovery's session and its +5.0 ps; the first is the
   sign-off's. flow/eco.tcl and flow/vt_recovery.tcl now read the parasitics
   before the SDC, which with both corners in one session is 0.6 ps more
-  pessimistic than the sign-off on this path.
+  pessimistic than the sign-off on this path. The vt stage of that commit,
+  run by hand on the same ECO database (run vt 9), raised 19,514 cells and
+  left +5.0 ps of setup and +3.8 ps of hold, and ``signoff run --only
+  slack`` on its result passes all 36 items with the same +5.0 and +3.8 ps
+  (run signoff 7).
 - IR: VDD peaks at a tap buffer of the balanced tree in the cell band, at 3.71%
   against the 3% limit; VSS passes. Rebuild 13's designed tree gave 2.87% on
   VDD (run ir 3). The grid was not changed for the new tree.

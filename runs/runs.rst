@@ -1116,6 +1116,32 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild14_15.rst
+   * - vt 9
+     - 7
+     - the vt stage of commit 0bfdf3b (parasitics read before the SDC) on
+       rebuild 14 continued's ECO database, run by hand on 6 threads, 711 s
+       of passes: 19,514 cells raised, SLVT 28.8% to 1.5%, RVT 62.6% to
+       93.4%, Liberty leakage at TT 278.2 to 65.4 uW; setup +17.3 to +5.0
+       ps, hold +3.8 ps kept, shift hold kept at every endpoint
+     - 5.0 (17.3 before)
+     - 0
+     - 3.8
+     - none
+     - no wire changed
+     - not recorded
+     - rebuild14_15.rst
+   * - signoff 7
+     - 7
+     - ``signoff run --only slack`` on the database of vt 9: 36 of 36
+       items pass, setup +5.0 ps at SS and hold +3.8 ps at FF, both modes;
+       the sign-off now reads the slack that the recovery left
+     - +5.0
+     - none
+     - 3.8
+     - none
+     - none
+     - none
+     - rebuild14_15.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

@@ -36,7 +36,7 @@ of any commit.
 | throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515; signoff 6) |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
 | setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | +1.0 ps | rebuilds 14 (dafd281) and 15 (1280cf7) |
-| setup at SS, routed | 0 | -25.1 ps extracted, +17.3 ps after ECO round 1, +5.0 ps after the recovery (flow); +17.3 ps before the recovery, -0.9 ps after it on 10 endpoints (sign-off check) | rebuild 14 cont.; signoff 5 and 6 (dafd281) |
+| setup at SS, routed | 0 | -25.1 ps extracted, +17.3 ps after ECO round 1, +5.0 ps after the recovery (flow); +17.3 ps before the recovery, -0.9 ps after it on 10 endpoints (sign-off check); +5.0 ps after the recovery that reads the parasitics first (sign-off check) | rebuild 14 cont.; signoff 5 and 6 (dafd281); vt 9 and signoff 7 (0bfdf3b, by hand) |
 | hold at FF, routed | 0 | -5.3 ps extracted, +3.8 ps after ECO round 1 and after the recovery, both modes (sign-off check) | rebuild 14 cont.; signoff 5 and 6 |
 | slew | 320 ps | 0 pins over; worst 301.8 ps at SS on the final database (sign-off check) | signoff 5 and 6 |
 | routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 14 cont.; signoff 6 |
@@ -120,7 +120,10 @@ Open (signoff/pending lists each miss with its figure and attempts):
   gauze_pdc:slack). The cause was found (run sdc order 1): the ECO and the
   recovery read the SDC before the parasitics, so the port budgets counted
   from another reference register than the sign-off's. Both now read the
-  parasitics first (commit 0bfdf3b); no full run has been made with it
+  parasitics first (commit 0bfdf3b): the recovery of that commit on rebuild
+  14's ECO database (run vt 9) passes the sign-off slack check with +5.0 ps
+  setup and +3.8 ps hold (run signoff 7), but no full run has been made with
+  it
 - static IR drop on VDD: 3.71% at a tap buffer of the balanced tree
   (gauze_pdc:ir); the designed tree gave 2.87% (run ir 3), and the grid was not
   changed for the new tree
