@@ -24,6 +24,9 @@ pass, and setup slack after the threshold-voltage recovery (-0.9 ps at SS on
 10 endpoints), static IR drop on VDD (3.71% against 3%) and one DRC marker
 fail, with the figure record left from run signoff 2. Before the recovery the
 same database passed every slack, electrical and clocks item (run signoff 5).
+The setup miss came from the order in which the flow read the constraints
+and the parasitics; with the order fixed, the recovery on the same database
+passes the sign-off slack check (runs vt 9 and signoff 7, by hand).
 runs/rebuild14_15.rst holds both runs, and runs/runs.rst every run.
 
 The table gives the specification's targets against the latest figure of
