@@ -108,3 +108,8 @@ then run as CI runs it (run ci 2): ``.ci/run`` in a clean clone of commit
 834a658 with an empty build folder and an empty home folder, at low priority
 beside an 8-thread flow run. It passed in 938 s (15 min 38 s), against
 1,182 s for the serial order.
+
+Run ci 3 repeated it on commit eb2a942, which adds the routed ECO's
+slew-report parser check (``make check-eco-slew``) to the placed-design
+checks, with no other run on the machine: ``.ci/run`` in a clean clone with an
+empty home folder passed in 857 s (14 min 17 s).

@@ -1142,6 +1142,18 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild14_15.rst
+   * - ci 3
+     - 7
+     - ``.ci/run`` in a clean clone of commit eb2a942 with an empty home
+       folder, alone on the machine: passed in 857 s, the ECO slew-report
+       parser taking its good case and rejecting its bad one (FLW-0084)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ci_time.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

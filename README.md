@@ -189,7 +189,9 @@ utilization check, the routed ECO's slew-report parser on its good and bad
 cases and `signoff run --early` on the placed database side by
 side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
 commit 834a658 with an empty build folder, run at low priority beside an
-8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `make place` runs the flow to
+8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `.ci/run`
+with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
+other run on the machine. `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
