@@ -151,7 +151,9 @@ Open (signoff/pending lists each miss with its figure and attempts):
   rebuild 13, not those of rebuild 14 cont.
 
 Figures in this README come from commits dafd281 (rebuild 14 and its
-continuation, signoff 5 and 6) and 1280cf7 (rebuild 15), as each row names.
+continuation, signoff 5 and 6), 1280cf7 (rebuild 15), 0bfdf3b (vt 9 and
+signoff 7, by hand on rebuild 14's ECO database) and eb2a942 (CI time), as
+each row names; the README itself is of the commit that holds it.
 
 ## Layout
 
