@@ -182,9 +182,46 @@ dict for {name net} $nets {
 utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d removed, %d nets to route again" \
     $changed_cells $removed_cells [dict size $nets]]
 
+# The router can stop with DRT-1231 on a pin that has no access point,
+# on a net this round did not touch (rebuild 15, gain_grid/_31213_/SE,
+# the flop and its neighbours unchanged). Each pin so named has the wires
+# of every net on its cell destroyed, and the route runs again, at most
+# twice more; the global guides of those nets stay in the database.
+proc eco_detailed_route {drc_file} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+            error $message
+        }
+        set destroyed 0
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 103 "DRT-1231 names pin $pin, whose cell is not in the block"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
+            }
+        }
+        utl::warn FLW 104 [format "ECO route attempt %d stopped with DRT-1231 on %s: %d nets of their cells routed again" \
+            $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
+    }
+}
+
 set start [clock seconds]
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT).drc.rpt -verbose 1
+eco_detailed_route $::env(ECO_OUT).drc.rpt
 utl::info FLW 82 [format "ECO route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
 
 filler_placement $fill_cells
