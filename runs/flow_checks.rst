@@ -48,6 +48,20 @@ The inputs and the lines that the checks printed are listed below.
        (``make check-eco-slew``, which also reads the good case
        tests/cases/eco_slew/good.txt as one pin at 337.3 ps)
      - ``[ERROR FLW-0084] unparsed line of the slew report bad.txt: ...``
+   * - VDD via stacks for the tree's buffers (clock stage, FLW-0075)
+     - rebuild 15's clock-stage database with every VDD special wire
+       destroyed, and the tap placement of flow/gauze_pdc/clock.tcl run on it
+       (run snap 2)
+     - ``[ERROR FLW-0075] no VDD via stacks on the M2 rails to place the
+       tree's buffers by``
+   * - pin named by DRT-1231 in the routed ECO (FLW-0103)
+     - a stand-in router that names ``no_such_unit/no_such_cell/A``
+       (``make check-eco-route``, scripts/eco_route_retry_test.tcl, which
+       also checks that a real pin gets a second route, that the third
+       DRT-1231 in a row stops the round and that another error stops it at
+       once)
+     - ``[ERROR FLW-0103] DRT-1231 names pin no_such_unit/no_such_cell/A,
+       whose cell is not in the block``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check
