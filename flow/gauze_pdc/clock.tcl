@@ -467,14 +467,20 @@ foreach iterm $sram_clock_pins {
     incr sram_index
 }
 
+# The legalizer may move the tree's buffers off the macros by up to the
+# macro height
+detailed_placement -max_displacement {3000 400}
+
 # A tap or H-tree buffer draws more current than any other cell, and the
 # rails of its row carry that current to the nearest via stack of the
 # power grid. At a row end beside a macro that stack can be 8 um away:
 # two taps there (clk_pix_tap_22 and 23 at 173 um, stack at 181 um) gave
 # a static drop of 3.71% on VDD against the 3% limit, where every other
-# cell stayed under 1.8% (run signoff 6). Each such buffer's point moves
-# along its row to the nearest VDD stack on the rails of that row before
-# the legalizer places it.
+# cell stayed under 1.8% (run signoff 6). Once legalized, each such buffer
+# moves along its row to the nearest VDD stack of that row, if one lies
+# within a stripe pitch (10.8 um), and is legalized again. Moving the
+# points before legalization instead carried buffers whose points lay
+# over a macro up to 32 um along a row (run snap 3).
 proc rail_stacks {net_name} {
     set stacks {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -499,39 +505,35 @@ if {[llength $stacks] == 0} {
     utl::error FLW 75 "no VDD via stacks on the M2 rails to place the tree's buffers by"
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set snap_limit [ord::microns_to_dbu 10.8]
 set snapped 0
 set snap_worst 0.0
 dict for {inst point} $derived_points {
     if {![regexp {^clk_(pix_(h|tap)|ctl_tap)} [$inst getName]]} {
         continue
     }
-    lassign $point x y
+    lassign [$inst getLocation] x y
     set half_width [expr {[[$inst getMaster] getWidth] / 2}]
     set best ""
     foreach stack $stacks {
         lassign $stack stack_x stack_y
-        if {$stack_y < $y - $row_height || $stack_y > $y + 2 * $row_height} {
+        if {$stack_y < $y - $row_height / 2 || $stack_y > $y + 3 * $row_height / 2} {
             continue
         }
         set distance [expr {abs($stack_x - ($x + $half_width))}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
+        if {$distance <= $snap_limit && ($best eq "" || $distance < [lindex $best 0])} {
             set best [list $distance $stack_x]
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" || [lindex $best 0] == 0} {
         continue
     }
-    set new_x [expr {[lindex $best 1] - $half_width}]
-    $inst setLocation $new_x $y
-    dict set derived_points $inst [list $new_x $y]
+    $inst setLocation [expr {[lindex $best 1] - $half_width}] $y
     set snap_worst [expr {max($snap_worst, [ord::dbu_to_microns [lindex $best 0]])}]
     incr snapped
 }
-utl::info FLW 76 [format "%d tree buffers moved to the nearest VDD via stack of their row, up to %.1f um" \
+utl::info FLW 76 [format "%d tree buffers moved along their rows to the nearest VDD via stack, up to %.1f um" \
     $snapped $snap_worst]
-
-# The legalizer may move the tree's buffers off the macros by up to the
-# macro height
 detailed_placement -max_displacement {3000 400}
 estimate_parasitics -placement
 
