@@ -109,9 +109,9 @@ ci-layout: place
 check-eco-slew:
 	$(OPENROAD) scripts/eco_slew_parse_test.tcl
 
-# The routed ECO's second route after DRT-1231, with a stand-in router:
-# it must route again after a named pin and stop on a pin whose cell is
-# not in the block
+# The routed ECO's further routes after DRT-1231 or left markers, with a
+# stand-in router: it must route again after a named pin or markers, and
+# stop on a pin whose cell is not in the block or a missing marker file
 check-eco-route: place
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/eco_route_retry_test.tcl
 

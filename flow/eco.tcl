@@ -144,8 +144,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------
 
 # Every net on a new, resized, moved or reconnected cell is routed again,
-# and so is every surviving net of a removed buffer, which now has the
-# buffer's loads
+# and so is every net that such a cell was on before repair, since a pin
+# that repair moves off a net would otherwise keep that net's wire. Every
+# surviving net of a removed buffer, which now has the buffer's loads, is
+# routed again too.
 set nets {}
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -158,6 +160,14 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set nets [$net getName] $net
+        }
+    }
+    if {[dict exists $before $name]} {
+        foreach net_name [lindex [dict get $before $name] 2] {
+            set net [$block findNet $net_name]
+            if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $net_name $net
+            }
         }
     }
 }
@@ -182,40 +192,73 @@ dict for {name net} $nets {
 utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d removed, %d nets to route again" \
     $changed_cells $removed_cells [dict size $nets]]
 
-# The router can stop with DRT-1231 on a pin that has no access point,
-# on a net this round did not touch (rebuild 15, gain_grid/_31213_/SE,
-# the flop and its neighbours unchanged). Each pin so named has the wires
-# of every net on its cell destroyed, and the route runs again, at most
-# twice more; the global guides of those nets stay in the database.
+# The router can stop with DRT-1231 on a pin that has no access point, on
+# a net this round did not touch (rebuild 15, gain_grid/_31213_/SE; rebuild
+# 17, gain_grid/_30423_/SE). Each pin so named has the wires of every net
+# on its cell destroyed, and the route runs again; the global guides of
+# those nets stay in the database. That second route ran to its end in
+# rebuild 17 and in run eco drt 2, but kept 239 and 185 markers through
+# every later iteration. So a route that stops a second time, or ends with
+# markers, is followed by a last one with every signal and clock wire
+# destroyed and every global guide kept. A third stop ends the round.
+proc drc_markers {drc_file} {
+    if {![file exists $drc_file]} {
+        utl::error FLW 105 "the router wrote no marker file $drc_file"
+    }
+    set channel [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
 proc eco_detailed_route {drc_file} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
+        file delete $drc_file
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
         set output [utl::teeStringEnd]
-        if {!$failed} {
+        if {!$failed && [drc_markers $drc_file] == 0} {
             return
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-            error $message
+        set pins {}
+        if {$failed} {
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+            if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+                error $message
+            }
+        } elseif {$attempt == 3} {
+            return
         }
         set destroyed 0
-        foreach {match pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 103 "DRT-1231 names pin $pin, whose cell is not in the block"
+        if {$failed && $attempt == 1} {
+            foreach {match pin} $pins {
+                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 103 "DRT-1231 names pin $pin, whose cell is not in the block"
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr destroyed
+                    }
+                }
             }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            utl::warn FLW 104 [format "ECO route attempt %d stopped with DRT-1231 on %s: %d nets of their cells routed again" \
+                $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
+        } else {
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                     incr destroyed
                 }
             }
+            set reason [expr {$failed ? "stopped with DRT-1231 on [join [lmap {match pin} $pins {set pin}] {, }]" \
+                : "left [drc_markers $drc_file] markers"}]
+            utl::warn FLW 106 [format "ECO route attempt %d %s: every wire destroyed (%d nets), routed again from the global guides" \
+                $attempt $reason $destroyed]
         }
-        utl::warn FLW 104 [format "ECO route attempt %d stopped with DRT-1231 on %s: %d nets of their cells routed again" \
-            $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
     }
 }
 
