@@ -40,16 +40,20 @@ estimate. The standard-cell figures rest on the kit's characterised Liberty.
 3 Results
 =========
 
-The figures below come from run vt 8, the recovery on the routed database of
-run rebuild 13 (commit 86b8638, the designed clock tree) after three rounds
-of the routed ECO. The power check ran on that database before and after the
-recovery, beside the run. The recovery took the standard-cell leakage on the
-workload from 215.0 uW to 54.6 uW, and the block's power check from
-61.90 mW to 61.36 mW. The 740 SLVT cells left still give 81% of the
-standard-cell leakage. Most of them are in the clock network, whose 610
-cells keep their flavour. Setup at SS went from +7.6 ps to +5.0 ps and hold at FF stayed at
-+5.0 ps, with the functional constraints and scan_en free. The earlier flow
-gave 336.4 uW and 177.4 uW in run vt 6.
+The figures below come from run rebuild 16, a clean-checkout ``make signoff
+SIGNOFF_ARGS=--record`` of commit 42e0ef1, followed by ``make leakage RUN="rebuild
+16"`` on its build folder: the sign-off power check on the routed ECO database
+before the recovery and on the final database after it. The recovery raised
+19,687 cells and took the standard-cell leakage on the workload from
+221.7 uW to 60.4 uW, and the block's power check from 62.09 mW to 61.55 mW.
+The 887 SLVT cells left still give 83% of the standard-cell leakage; the
+clock network's 736 cells keep their flavour, as the tree design needs. In the
+flow's own timing, setup at SS went from +8.0 ps to +5.1 ps and hold at FF
+stayed at +3.9 ps, with the functional constraints and with scan_en free;
+the sign-off slack check of the same run then read +4.8 ps and +3.9 ps. The
+recovery routed no net again and left 0 router markers. The earlier flows
+gave 215.0 uW and 54.6 uW (run vt 8, rebuild 13 with three ECO rounds) and
+336.4 uW and 177.4 uW (run vt 6).
 
 .. include:: leakage_tables.rst
 
@@ -58,9 +62,6 @@ gave 336.4 uW and 177.4 uW in run vt 6.
 
 The recovery's own log gives the Liberty leakage of the standard cells at TT
 as the plain mean of each cell's leakage states, without the workload's
-activity: 282.7 uW before and 69.5 uW after. The shift-mode hold check of
-the recovery kept 8.3 ps at FF, and scripts/vt_mix.py passes on the final
-database, but the sign-off timing checks did not run on it, because the
-session ended first. Leakage at SS
+activity: 291.4 uW before and 77.0 uW after in rebuild 16. Leakage at SS
 and FF is not recorded, because the budget is set at the typical corner. The
 leakage of the SRAM macros is not judged against any limit.

@@ -1154,6 +1154,99 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - ir tap 1
+     - 7
+     - the sign-off's drop script run by hand on a copy of rebuild 14
+       continued's final database with ``clk_pix_tap_22`` and ``_23`` moved
+       from the row end at 173 um to the VDD via stack at 180.66 um: worst
+       VDD drop 3.71% to 2.21% (``clk_pix_tap_24``, still at the row end)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild16_17.rst
+   * - snap 1
+     - 7
+     - the tap placement of commit d65d180 on rebuild 15's clock-stage
+       database: 69 tree buffers moved to the nearest VDD stack of their
+       row, up to 7.4 um
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild16_17.rst
+   * - snap 2
+     - 7
+     - as snap 1 with every VDD special wire destroyed: the clock stage's
+       check stopped with FLW-0075
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - flow_checks.rst
+   * - eco drt 2
+     - 7
+     - rebuild 15's ECO round 1 database before its detailed route, routed
+       by hand on 6 threads: DRT-1231 on ``gain_grid/_31213_/SE`` after
+       1,741 s; with that cell's four nets destroyed, a second route in the
+       same session ended after 2,120 s with 185 markers that no iteration
+       removed
+     - none
+     - none
+     - none
+     - none
+     - 185 markers
+     - none
+     - rebuild16_17.rst
+   * - snap 3
+     - 7
+     - clean-checkout ``make signoff --record`` of d65d180 (buffers moved to
+       the stacks before legalization): points over macros moved up to
+       32.1 um; clock stage spread 34.9 ps at SS, global routes skew 74.6
+       ps at FF; stopped by hand in its route stage
+     - -28.2 (global route, round 1)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild16_17.rst
+   * - rebuild 16
+     - 7
+     - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 42e0ef1,
+       every stage in one make (3 h 7 min): ECO round 1 +8.0 / +3.9 ps, 0
+       markers; recovery SLVT 1.6%, RVT 93.5%; SIGNOFF FAIL, 25 checks
+       pass, slack and record failed on stale pending rows only, IR VDD
+       3.44% at a tap at the row end, 5 V1.S.2 markers; own checks: skew
+       81.7 ps, spread 41.1 ps and SRAM lead 33.6 ps at SS miss;
+       ``make leakage``: standard cells 221.7 to 60.4 uW at TT
+     - +4.8 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - none
+     - 0 router markers, 5 DRC markers
+     - 8,194.8
+     - rebuild16_17.rst
+   * - rebuild 17
+     - 7
+     - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of c045a88
+       (tree buffers at VDD stacks, ECO route retry): clock stage spread
+       34.9 ps; ECO round 0 -37.1 / -8.4 ps, 11 slew misses; round 1
+       stopped with DRT-1231 on ``gain_grid/_30423_/SE``, its second route
+       ended with 239 markers; round 1 -2.2 / +4.2 ps
+     - -2.2 (extracted, ECO round 1)
+     - none
+     - +4.2
+     - none
+     - 239 router markers
+     - none
+     - rebuild16_17.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
@@ -1172,8 +1265,8 @@ to a palette of 216 colours, which keeps it near 100 KB at 1,600 pixels wide.
 The pictures are generated files and must not be edited by hand.
 
 The pictures, their targets and the databases they are drawn from are listed
-below. All three come from run rebuild 14 continued (the pictures drawn by
-``make -o route -o eco signoff`` in that run's checkout).
+below. All three come from run rebuild 16 (the pictures drawn by its
+clean-checkout ``make signoff`` of commit 42e0ef1).
 
 .. list-table::
    :header-rows: 1
@@ -1208,9 +1301,9 @@ below. All three come from run rebuild 14 continued (the pictures drawn by
        tree highlighted, the wires behind the gates in grey and the registers
        faint in blue
 
-The placement of rebuild 14 keeps the arrangement that rebuild 1 had; the
+The placement of rebuild 16 keeps the arrangement that rebuild 1 had; the
 figures of the rest of this paragraph are rebuild 1's, read from its
-pictures, which rebuild 14's replaced. In the placement of rebuild 1 the
+pictures, which later rebuilds' replaced. In the placement of rebuild 1 the
 disparity unit (8,700 cells) sits at the west end of the cell band and the
 gain grid (16,269 cells) fills the south-east, while section 8.3 of the specification puts the disparity unit in
 the east half. The routed picture shows M6 carrying the east-west wiring over
@@ -1228,4 +1321,4 @@ flow/lib/pictures.tcl repeats them for the legends. The scripts were seen to
 fail, with exit code 1, on a database that does not exist.
 
 runs/signoff.csv is the figure record written by ``signoff run --record`` in
-run signoff 2 (``make signoff SIGNOFF_ARGS=--record``).
+run rebuild 16 (``make signoff SIGNOFF_ARGS=--record`` of commit 42e0ef1).

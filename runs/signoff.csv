@@ -1,15 +1,15 @@
 name,figure,value
 gauze_pdc,bench_latency_excess_clocks,37
 gauze_pdc,bench_line_clocks,4096
-gauze_pdc,cell_area_um2,8622.26
+gauze_pdc,cell_area_um2,8194.78
 gauze_pdc,core_area_um2,46533.4
 gauze_pdc,die_area_um2,48525.4
 gauze_pdc,excepted_endpoints,0
 gauze_pdc,exceptions,2
-gauze_pdc,hold_slack_ns,-0.013611
+gauze_pdc,hold_slack_ns,0.00387
 gauze_pdc,period_ns,0.909
-gauze_pdc,power_mw,69.7391
-gauze_pdc,setup_slack_ns,-0.062097
+gauze_pdc,power_mw,61.5518
+gauze_pdc,setup_slack_ns,0.004775
 gauze_pdc,synth_cells,51650
-gauze_pdc,timed_endpoints,39860
-gauze_pdc,wire_length_um,605990
+gauze_pdc,timed_endpoints,40078
+gauze_pdc,wire_length_um,594711
