@@ -11,53 +11,52 @@ configured over AXI4-Lite.
 
 <img src="runs/gauze_pdc_place.png" width="640" alt="placed layout, one colour per unit">
 
-The block is **not signed off**, and release 1.0 has not been made. No
-uninterrupted `make signoff` of one commit has reached `signoff run` with the
-current flow. Rebuild 14, a clean-checkout `make signoff SIGNOFF_ARGS=--record`
-of commit dafd281 (the clock tree balanced on the register arrivals), stopped
-at the flow's own gate to detailed routing (-48.1 ps on the global routes
-against -45.45 ps). Rebuild 15, the same of commit 1280cf7 (leaf drivers held
-to 52 ps in groups of 24), stopped in its routed ECO with a router error
-(DRT-1231). Rebuild 14 was then carried past its gate by hand, outside make's
-chain, and its `signoff run` (run signoff 6) ended in SIGNOFF FAIL: 22 checks
-pass, and setup slack after the threshold-voltage recovery (-0.9 ps at SS on
-10 endpoints), static IR drop on VDD (3.71% against 3%) and one DRC marker
-fail, with the figure record left from run signoff 2. Before the recovery the
-same database passed every slack, electrical and clocks item (run signoff 5).
-The setup miss came from the order in which the flow read the constraints
-and the parasitics; with the order fixed, the recovery on the same database
-passes the sign-off slack check (runs vt 9 and signoff 7, by hand).
-runs/rebuild14_15.rst holds both runs, and runs/runs.rst every run.
+The block is **not signed off**, and release 1.0 has not been made. Rebuild
+16, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 42e0ef1,
+ran every stage in one make (3 h 7 min) and ended in SIGNOFF FAIL with 25
+checks passed. Every slack item passed (setup +4.8 ps at SS, hold +3.9 ps at
+FF, both modes), but the slack and record checks failed on the pending rows
+that the commit carried from before the run, since nothing failed under them.
+The open items are static IR drop on VDD (3.44% against 3%, at a clock tap at
+a row end beside the gain-grid SRAM) and five V1.S.2 DRC markers on clock tap
+nets. The project's own clock script misses the skew at SS (81.7 ps against
+80), the register spread (41.1 ps against 25) and the SRAM clock lead
+(33.6 ps against 30); the scan flush, four-state reset, Vt mix and
+utilization checks pass. Rebuild 17 (commit c045a88), which places the taps
+at the power grid's via stacks, stopped routing its ECO cleanly (239 router
+markers after DRT-1231); the flow now routes every wire again in that case
+(commit 239cb5a), not yet in a full run. runs/rebuild16_17.rst holds both
+runs, and runs/runs.rst every run.
 
 The table gives the specification's targets against the latest figure of
-each, with its run and commit. "Rebuild 14 cont." is rebuild 14 carried past
-its gate by hand (commit dafd281); its figures are not those of a sign-off run
-of any commit.
+each, with its run and commit. Rebuild 16 is the sign-off run of commit
+42e0ef1; "rebuild 14 cont." is an earlier run carried past its routing gate
+by hand (commit dafd281), whose figures are not those of a sign-off run.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515; signoff 6) |
+| throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515; rebuild 16, on the RTL, synthesised and final netlists) |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
-| setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | +1.0 ps | rebuilds 14 (dafd281) and 15 (1280cf7) |
-| setup at SS, routed | 0 | -25.1 ps extracted, +17.3 ps after ECO round 1, +5.0 ps after the recovery (flow); +17.3 ps before the recovery, -0.9 ps after it on 10 endpoints (sign-off check); +5.0 ps after the recovery that reads the parasitics first (sign-off check) | rebuild 14 cont.; signoff 5 and 6 (dafd281); vt 9 and signoff 7 (0bfdf3b, by hand) |
-| hold at FF, routed | 0 | -5.3 ps extracted, +3.8 ps after ECO round 1 and after the recovery, both modes (sign-off check) | rebuild 14 cont.; signoff 5 and 6 |
-| slew | 320 ps | 0 pins over; worst 301.8 ps at SS on the final database (sign-off check) | signoff 5 and 6 |
-| routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 14 cont.; signoff 6 |
-| DRC beyond the rules stock blocks break | none | 1 (V1.S.2 at (225.50, 31.15) um) on 100 of 496 windows | signoff 6 |
-| LVS (metal and vias to every pin) | clean | clean | signoff 6 |
-| clock insertion delay, latest | at most 350 ps | 326.0 ps at SS, 240.1 ps at FF (scripts/clock_report.tcl, extracted final database) | rebuild 14 cont. |
-| clock skew | within 80 ps | 79.7 ps at SS, 65.2 ps at FF | rebuild 14 cont. |
-| registers from their mean arrival | within 25 ps | 45.0 ps at SS, 32.6 ps at FF | rebuild 14 cont. |
-| SRAM clock lead | 0 to 30 ps | 17.9 to 34.8 ps at SS, 15.9 to 29.3 ps at FF | rebuild 14 cont. |
-| clock slew at register pins, TT | 60 ps | 59.3 ps at gain_grid/_30031_/CLK, 0 of 8,873 pins over (sign-off clocks check; port skew passes) | signoff 5 and 6 |
-| clk_ctl mean against clk_pix mean | within 30 ps | 3.3 ps at SS, 15.7 ps at FF | rebuild 14 cont. |
-| static IR drop per rail | at most 3% | VDD 3.71% at clk_pix_tap_23, VSS 2.29% (sign-off check) | signoff 6 |
-| power, sustained workload, TT | recorded | 60.39 mW (sign-off power check, final database) | signoff 6 |
-| SLVT share of placed cells | at most 35% | 28.8% before and 1.4% after the recovery | rebuild 14 cont., scripts/vt_mix.py on 6_final.def |
-| RVT share of placed cells | at least 30% | 62.6% before and 93.5% after the recovery | rebuild 14 cont. |
-| standard-cell leakage at TT, sustained workload | recorded | 215.0 uW before, 54.6 uW after the recovery (doc/leakage.rst); Liberty leakage at TT 278.2 to 64.8 uW in rebuild 14 cont. | vt 8 in rebuild 13 (86b8638); rebuild 14 cont. |
-| starting utilization | 54% | 54.0% (floorplan); cell area 8,141.2 um2 routed | rebuild 14 cont.; signoff 6 |
-| line and branch coverage | at least 90% | 99.2% and 98.1% | signoff 6 |
+| setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | -13.6 ps | rebuild 16 (42e0ef1) |
+| setup at SS, routed | 0 | -25.4 ps extracted, +8.0 ps after ECO round 1, +5.1 ps after the recovery (flow); +4.8 ps (sign-off slack check, both modes) | rebuild 16 (42e0ef1) |
+| hold at FF, routed | 0 | -5.2 ps extracted, +3.9 ps after ECO round 1 and after the recovery; +3.9 ps (sign-off, both modes) | rebuild 16 |
+| slew | 320 ps | 0 pins over; worst 302 ps at SS (sign-off electrical check) | rebuild 16 |
+| routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 16 |
+| DRC beyond the rules stock blocks break | none | 5 (V1.S.2, on V1 vias of clock tap nets) | rebuild 16 |
+| LVS (metal and vias to every pin) | clean | clean | rebuild 16 |
+| clock insertion delay, latest | at most 350 ps | 331.6 ps at SS, 255.4 ps at FF (scripts/clock_report.tcl, extracted final database) | rebuild 16 |
+| clock skew | within 80 ps | 81.7 ps at SS, 75.4 ps at FF | rebuild 16 |
+| registers from their mean arrival | within 25 ps | 41.1 ps at SS, 43.0 ps at FF | rebuild 16 |
+| SRAM clock lead | 0 to 30 ps | 17.1 to 33.6 ps at SS, 21.0 to 32.3 ps at FF | rebuild 16 |
+| clock slew at register pins, TT | 60 ps | 45.1 ps, 0 of 8,873 pins over (sign-off clocks check; port skew 34.7 ps against 45.45 ps) | rebuild 16 |
+| clk_ctl mean against clk_pix mean | within 30 ps | 2.5 ps at SS, 20.4 ps at FF | rebuild 16 |
+| static IR drop per rail | at most 3% | VDD 3.44% at clk_pix_tap_24, VSS passes (sign-off check) | rebuild 16 |
+| power, sustained workload, TT | recorded | 61.55 mW (sign-off power check, final database) | rebuild 16 |
+| SLVT share of placed cells | at most 35% | 29.2% before and 1.6% after the recovery | rebuild 16, scripts/vt_mix.py |
+| RVT share of placed cells | at least 30% | 62.2% before and 93.5% after the recovery | rebuild 16 |
+| standard-cell leakage at TT, sustained workload | recorded | 221.7 uW before, 60.4 uW after the recovery (doc/leakage.rst) | rebuild 16, `make leakage` |
+| starting utilization | 54% | 54.0% (floorplan); cell area 8,194.8 um2 final | rebuild 16 |
+| line and branch coverage | at least 90% | 99.2% and 98.1% | rebuild 16 |
 | cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
 
 The clock figures of the project's script and of the sign-off clocks check
@@ -79,64 +78,66 @@ Closed:
   frozen at commit b67291c with the outline derived from it: core
   303.4 x 153.4 um, die 307.7 x 157.7 um (doc/specification.rst, section 8.1)
 - self-checking testbench: all twelve runs pass on the RTL, the synthesised
-  and the final netlist; line and branch coverage and mutants pass (signoff 6)
+  and the final netlist; line and branch coverage and mutants pass (rebuild
+  16)
 - constraints by mode; the clocks, sdc, constrained, exceptions, corners and
-  parasitics checks pass on the routed design in both modes (signoff 6)
+  parasitics checks pass on the routed design in both modes (rebuild 16)
 - the final netlist, with its cloned clock gates, enable trees and scan
   chains, proved equal to the synthesised one (equiv, rtl, structure,
-  crossings, signoff 6)
-- clock slew at the register pins and port skew: the balanced tree passes the
-  sign-off clocks check once routed (signoff 5 and 6); the former
-  gauze_pdc:clocks row is removed
-- slew and capacitance: no pin over after one routed ECO round (signoff 5 and
-  6); the former gauze_pdc:electrical row is removed. The routed ECO also
-  buffers, half way from its driver, any load still over the limit on the
-  extracted parasitics (flow/lib/eco_slew.tcl, `make check-eco-slew` for its
-  report parser), and stops when a round repeats the last
-- clock insertion delay: 326.0 ps at SS on the extracted final database of the
-  balanced tree (rebuild 14 cont.); the former clock_insertion row is removed
+  crossings, rebuild 16)
+- setup and hold after the routed ECO and the threshold-voltage recovery:
+  every slack item of the sign-off passes, +4.8 ps at SS and +3.9 ps at FF
+  (rebuild 16). The ECO and the recovery read the parasitics before the SDC,
+  as the sign-off does (run sdc order 1); the former gauze_pdc:slack row is
+  removed
+- one uninterrupted `make signoff SIGNOFF_ARGS=--record` of one commit:
+  rebuild 16 (42e0ef1) ran every stage, and runs/signoff.csv is its record;
+  the former gauze_pdc:record row is removed
+- clock slew at the register pins and port skew: the sign-off clocks check
+  passes (45.1 ps at TT, port skew 34.7 ps, rebuild 16)
+- slew and capacitance: no pin over after one routed ECO round (rebuild 16).
+  The routed ECO also buffers, half way from its driver, any load still over
+  the limit on the extracted parasitics (flow/lib/eco_slew.tcl, `make
+  check-eco-slew` for its report parser), and stops when a round repeats the
+  last
+- clock insertion delay: 331.6 ps at SS on the extracted final database
+  (rebuild 16)
 - routed ECO: each extraction runs in a session of its own, and a round
   reroutes only the nets that repair changed (runs/eco_reroute.rst); on
-  rebuild 14 one round took -25.1 ps, -5.3 ps and 6 slew misses to +17.3 ps,
-  +3.8 ps and none with 0 markers
+  rebuild 16 one round took -25.4 ps, -5.2 ps and 8 slew misses to +8.0 ps,
+  +3.9 ps and none with 0 markers
 - the threshold-voltage recovery (flow/vt_recovery.tcl) in make's chain: on
-  rebuild 14 it raised 19,520 cells with no wire changed (SLVT 28.8% to 1.4%,
-  RVT 62.6% to 93.5%), shift-mode hold kept at every endpoint
+  rebuild 16 it raised 19,687 cells with no wire changed (SLVT 29.2% to 1.6%,
+  RVT 62.2% to 93.5%), shift-mode hold kept at every endpoint; the leakage
+  record (doc/leakage.rst) holds rebuild 16's figures
 - the project's own checks: four-state reset, scan flush of all eight chains,
-  Vt mix and utilization pass on rebuild 14 cont.
-- layout pictures by make targets, now from rebuild 14 cont.: placement by
-  unit, routing without power and fill, and the clock tree (runs/runs.rst,
+  Vt mix and utilization pass (rebuild 16)
+- layout pictures by make targets, from rebuild 16: placement by unit,
+  routing without power and fill, and the clock tree (runs/runs.rst,
   section 2)
 
 Open (signoff/pending lists each miss with its figure and attempts):
-- one uninterrupted `make signoff SIGNOFF_ARGS=--record` of one commit to
-  `signoff run`. Rebuild 14 (dafd281) stopped at the gate to detailed routing,
-  where the worst path runs from the `rst_pix_n` input budget through
-  `pipe_enable` and its enable tree to a `DC` clock gate, whose enable setup
-  time is 57 to 87 ps at SS against 34 to 49 ps for the plain gates; the ECO
-  then closed it. Rebuild 15 (1280cf7) stopped in its routed ECO with
-  DRT-1231 on `gain_grid/_31213_/SE`, also with one free site beside each
-  moved cell; the cause was not found. runs/signoff.csv is therefore still
-  the record of run signoff 2 (gauze_pdc:record)
-- setup after the recovery: -0.9 ps at SS on 10 endpoints by the sign-off
-  timer, where the recovery's own timing left +5.0 ps (signoff 6,
-  gauze_pdc:slack). The cause was found (run sdc order 1): the ECO and the
-  recovery read the SDC before the parasitics, so the port budgets counted
-  from another reference register than the sign-off's. Both now read the
-  parasitics first (commit 0bfdf3b): the recovery of that commit on rebuild
-  14's ECO database (run vt 9) passes the sign-off slack check with +5.0 ps
-  setup and +3.8 ps hold (run signoff 7), but no full run has been made with
-  it
-- static IR drop on VDD: 3.71% at a tap buffer of the balanced tree
-  (gauze_pdc:ir); the designed tree gave 2.87% (run ir 3), and the grid was not
-  changed for the new tree
-- one DRC marker (V1.S.2) on the windows drawn (gauze_pdc:drc)
-- register spread from the mean: 45.0 ps at SS and 32.6 ps at FF routed
-  (clock_skew), against 31.2 and 21.8 ps at the clock stage; the skew itself
-  passes with 0.3 ps to spare
-- SRAM clock lead: up to 34.8 ps at SS (clock_sram_early)
-- the 52 ps leaf drivers of commit 1280cf7, now on main, have not been routed
-  to extraction; on global routes they gave 35.3 ps of spread (rebuild 15)
+- static IR drop on VDD: 3.44% at `clk_pix_tap_24` (gauze_pdc:ir), a tap at
+  the row end beside the gain-grid SRAM, 7.8 um along its rails from the
+  first VDD via stack; with taps moved to the stack by hand the worst cell
+  read 2.21% (run ir tap 1). The flow now moves each tap and H-tree buffer to
+  the nearest stack of its row (commit c045a88); rebuild 17, its full run,
+  had not reached the drop check when these figures were written
+- five V1.S.2 DRC markers (gauze_pdc:drc), each on a V1 via of a clock tap
+  net at a load pin in the gain-grid area, where the router left none; the
+  second shape of each pair was not identified
+- clock skew 81.7 ps at SS against 80, register spread 41.1 ps at SS and
+  43.0 ps at FF against 25 (clock_skew): 26.1 ps of spread at the clock
+  stage grows to 30.6 ps on global routes and 41.1 ps extracted
+- SRAM clock lead: up to 33.6 ps at SS against 30 (clock_sram_early)
+- the routed ECO's detailed route: in rebuilds 15 and 17 it stopped with
+  DRT-1231 on a scan-enable pin of a gain-grid flop that the round had not
+  touched, and rerouting that cell's nets left 239 markers (rebuild 17) or
+  185 (run eco drt 2) that no iteration removed. The cause was not found.
+  The flow now routes every wire again from the global guides when markers
+  are left (commit 239cb5a, `make check-eco-route`), not yet in a full run
+- a commit's pending rows must be exactly the misses of its own run, so the
+  rows written before a run can fail it (rebuild 16)
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
   put 13 buffers on the line-buffer copy slots in a different order, so the
   instance names and the placement differ between clean runs, and every later
@@ -145,15 +146,12 @@ Open (signoff/pending lists each miss with its figure and attempts):
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
   constraint
-- release 1.0 has not been made: it needs a clean-checkout `make signoff` of
-  the release commit, and none has reached `signoff run`
-- the leakage record (doc/leakage.rst) holds the figures of run vt 8 on
-  rebuild 13, not those of rebuild 14 cont.
+- release 1.0 has not been made
 
-Figures in this README come from commits dafd281 (rebuild 14 and its
-continuation, signoff 5 and 6), 1280cf7 (rebuild 15), 0bfdf3b (vt 9 and
-signoff 7, by hand on rebuild 14's ECO database) and eb2a942 (CI time), as
-each row names; the README itself is of the commit that holds it.
+Figures in this README come from commit 42e0ef1 (rebuild 16) unless a row
+names another run: dafd281 (rebuild 14 and its continuation), c045a88
+(rebuild 17), and eb2a942 (CI time); the README itself is of the commit that
+holds it.
 
 ## Layout
 
@@ -188,8 +186,8 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the four-state reset check beside the flow through placement with its stop
 conditions, and then the floorplan check, the scan flush, the Vt mix, the
 utilization check, the routed ECO's slew-report parser on its good and bad
-cases and `signoff run --early` on the placed database side by
-side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
+cases, the ECO route's retry against a stand-in router and `signoff run
+--early` on the placed database side by side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
 commit 834a658 with an empty build folder, run at low priority beside an
 8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `.ci/run`
 with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
@@ -197,7 +195,8 @@ other run on the machine. `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
-checks; it takes about four hours on 8 threads (rebuild 14 continued: 1.0 h to the gate to detailed routing, then about 2.6 h of stages to the end of its checks, beside another 8-thread run). `make leakage RUN=NAME` runs
+checks; it took 3 h 7 min on 8 threads in rebuild 16, beside another
+8-thread run. `make leakage RUN=NAME` runs
 the power check before and after the recovery and writes the tables of the
 leakage record. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv.
