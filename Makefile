@@ -23,7 +23,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -102,18 +102,23 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds early
 
 # The routed ECO's slew report parser takes its good case and must stop
 # on its bad one
 check-eco-slew:
 	$(OPENROAD) scripts/eco_slew_parse_test.tcl
 
-# The routed ECO's further routes after DRT-1231 or left markers, with a
-# stand-in router: it must route again after a named pin or markers, and
-# stop on a pin whose cell is not in the block or a missing marker file
+# The routed ECO's further routes after DRT-1231, with a stand-in router:
+# it must route again after a named pin, and stop on a pin whose cell is
+# not in the block or a missing marker file
 check-eco-route: place
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/eco_route_retry_test.tcl
+
+# The ECO's round loop with a stand-in openroad: markers left by a round's
+# route bring another round, and a round without a marker file stops it
+check-eco-rounds:
+	bash scripts/eco_rounds_test.sh build/eco_rounds_test
 
 # ----------------------------------------------------------------------
 # Clock tree, routing, GDS and views

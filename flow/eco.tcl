@@ -195,12 +195,14 @@ utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d removed
 # The router can stop with DRT-1231 on a pin that has no access point, on
 # a net this round did not touch (rebuild 15, gain_grid/_31213_/SE; rebuild
 # 17, gain_grid/_30423_/SE). Each pin so named has the wires of every net
-# on its cell destroyed, and the route runs again; the global guides of
-# those nets stay in the database. That second route ran to its end in
-# rebuild 17 and in run eco drt 2, but kept 239 and 185 markers through
-# every later iteration. So a route that stops a second time, or ends with
-# markers, is followed by a last one with every signal and clock wire
-# destroyed and every global guide kept. A third stop ends the round.
+# on its cell destroyed, and the route runs again in the same session; the
+# global guides of those nets stay in the database. That second route ran
+# to its end in rebuild 17 and in run eco drt 2, but kept 239 and 185
+# markers through every later iteration; the next round's router, in a
+# session of its own, removed all 239 (rebuild 17), so eco.sh runs another
+# round while markers are left. A second stop is followed by a last route
+# with every signal and clock wire destroyed and every global guide kept,
+# and a third stop ends the round.
 proc drc_markers {drc_file} {
     if {![file exists $drc_file]} {
         utl::error FLW 105 "the router wrote no marker file $drc_file"
@@ -218,20 +220,16 @@ proc eco_detailed_route {drc_file} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
         set output [utl::teeStringEnd]
-        if {!$failed && [drc_markers $drc_file] == 0} {
+        if {!$failed} {
+            drc_markers $drc_file
             return
         }
-        set pins {}
-        if {$failed} {
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-            if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-                error $message
-            }
-        } elseif {$attempt == 3} {
-            return
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+            error $message
         }
         set destroyed 0
-        if {$failed && $attempt == 1} {
+        if {$attempt == 1} {
             foreach {match pin} $pins {
                 set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
                 if {$inst eq "NULL"} {
@@ -254,10 +252,8 @@ proc eco_detailed_route {drc_file} {
                     incr destroyed
                 }
             }
-            set reason [expr {$failed ? "stopped with DRT-1231 on [join [lmap {match pin} $pins {set pin}] {, }]" \
-                : "left [drc_markers $drc_file] markers"}]
-            utl::warn FLW 106 [format "ECO route attempt %d %s: every wire destroyed (%d nets), routed again from the global guides" \
-                $attempt $reason $destroyed]
+            utl::warn FLW 106 [format "ECO route attempt %d stopped with DRT-1231 on %s: every wire destroyed (%d nets), routed again from the global guides" \
+                $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
         }
     }
 }

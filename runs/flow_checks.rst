@@ -57,15 +57,22 @@ The inputs and the lines that the checks printed are listed below.
    * - pin named by DRT-1231 in the routed ECO (FLW-0103)
      - a stand-in router that names ``no_such_unit/no_such_cell/A``
        (``make check-eco-route``, scripts/eco_route_retry_test.tcl, which
-       also checks that a real pin gets a second route, that markers left
-       by a route bring a route of every wire, that the third DRT-1231 in a
-       row stops the round and that another error stops it at once)
+       also checks that a real pin gets a second route, that a second
+       DRT-1231 brings a route of every wire, that markers are left to the
+       next round, that the third DRT-1231 in a row stops the round and that
+       another error stops it at once)
      - ``[ERROR FLW-0103] DRT-1231 names pin no_such_unit/no_such_cell/A,
        whose cell is not in the block``
    * - marker file of the routed ECO's detailed route (FLW-0105)
      - a stand-in router that routes and writes no marker file (``make
        check-eco-route``)
      - ``[ERROR FLW-0105] the router wrote no marker file ...``
+   * - marker file of each routed ECO round (flow/eco.sh)
+     - a stand-in openroad whose round writes no marker file (``make
+       check-eco-rounds``, scripts/eco_rounds_test.sh, which also checks
+       that markers left by a round bring another round and that a clean or
+       repeated round ends the loop)
+     - ``ECO round 1 wrote no marker file .../6_eco.round1.odb.drc.rpt``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check

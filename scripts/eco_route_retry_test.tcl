@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # eco_route_retry_test.tcl
-# The routed ECO's further routes after DRT-1231 or left markers
+# The routed ECO's further routes after DRT-1231
 # (eco_detailed_route in flow/eco.tcl), with the router replaced by a
-# stand-in that stops or leaves markers as the router did in rebuild 17
+# stand-in that stops as the router did in rebuilds 15 and 17
 # ----------------------------------------------------------------------
 
 # Cases, on the placed database DATABASE:
@@ -10,7 +10,9 @@
 #         routes; the procedure must return after the second route
 #  bad:   the stand-in names a pin whose cell is not in the block; the
 #         procedure must stop with FLW-0103
-#  marker: the stand-in routes with markers left, then clean; the
+#  marker: the stand-in routes with markers left; the procedure must
+#         return after that route and leave them to eco.sh's next round
+#  second-stop: the stand-in names the pin twice, then routes; the
 #         procedure must route every wire again and return
 #  stuck: the stand-in names the same pin every time; the procedure
 #         must give up with DRT-1231 after the third route
@@ -103,11 +105,19 @@ if {!$failed || ![string match "*FLW-0103*" $result]} {
 }
 
 lassign [run_case {5 0} {}] failed result calls
-if {$failed || $calls != 2} {
+if {$failed || $calls != 1} {
     puts "FAIL marker case: failed $failed after $calls routes: $result"
     incr misses
 } else {
-    puts "PASS marker case: 5 markers, every wire routed again, clean on the second attempt"
+    puts "PASS marker case: 5 markers left to the next round after $calls route"
+}
+
+lassign [run_case {{stop DRT-1231} {stop DRT-1231} 0} [list $pin]] failed result calls
+if {$failed || $calls != 3} {
+    puts "FAIL second-stop case: failed $failed after $calls routes: $result"
+    incr misses
+} else {
+    puts "PASS second-stop case: every wire routed again, clean on the third attempt"
 }
 
 lassign [run_case {{stop DRT-1231} {stop DRT-1231} {stop DRT-1231} 0} [list $pin]] failed result calls
