@@ -23,9 +23,10 @@ nets. The project's own clock script misses the skew at SS (81.7 ps against
 80), the register spread (41.1 ps against 25) and the SRAM clock lead
 (33.6 ps against 30); the scan flush, four-state reset, Vt mix and
 utilization checks pass. Rebuild 17 (commit c045a88), which places the taps
-at the power grid's via stacks, stopped routing its ECO cleanly (239 router
-markers after DRT-1231); the flow now routes every wire again in that case
-(commit 239cb5a), not yet in a full run. runs/rebuild16_17.rst holds both
+at the power grid's via stacks, met DRT-1231 in its first ECO round and
+kept 239 router markers after the second route of that session; its second
+round, in a fresh session, removed them all. The flow now runs another ECO
+round while markers are left (commit 71938c9), not yet in a full run. runs/rebuild16_17.rst holds both
 runs, and runs/runs.rst every run.
 
 The table gives the specification's targets against the latest figure of
@@ -132,10 +133,13 @@ Open (signoff/pending lists each miss with its figure and attempts):
 - SRAM clock lead: up to 33.6 ps at SS against 30 (clock_sram_early)
 - the routed ECO's detailed route: in rebuilds 15 and 17 it stopped with
   DRT-1231 on a scan-enable pin of a gain-grid flop that the round had not
-  touched, and rerouting that cell's nets left 239 markers (rebuild 17) or
-  185 (run eco drt 2) that no iteration removed. The cause was not found.
-  The flow now routes every wire again from the global guides when markers
-  are left (commit 239cb5a, `make check-eco-route`), not yet in a full run
+  touched, and a second route of that cell's nets in the same session left
+  239 markers (rebuild 17) or 185 (run eco drt 2) that no iteration removed;
+  rebuild 17's next round, in a session of its own, removed all 239. The
+  cause of the stop was not found. The flow now runs another round while
+  markers are left, and routes every wire again after a second stop (commit
+  71938c9; `make check-eco-route` and `make check-eco-rounds` against
+  stand-ins), not yet in a full run
 - a commit's pending rows must be exactly the misses of its own run, so the
   rows written before a run can fail it (rebuild 16)
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
@@ -186,8 +190,8 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the four-state reset check beside the flow through placement with its stop
 conditions, and then the floorplan check, the scan flush, the Vt mix, the
 utilization check, the routed ECO's slew-report parser on its good and bad
-cases, the ECO route's retry against a stand-in router and `signoff run
---early` on the placed database side by side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
+cases, the ECO route's retry and round loop against stand-ins and `signoff
+run --early` on the placed database side by side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
 commit 834a658 with an empty build folder, run at low priority beside an
 8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `.ci/run`
 with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
