@@ -40,6 +40,11 @@ Two shorter runs decided what went into rebuild 17:
   spacing, 15 others). rebuild 15's own route had reached the same count,
   185, in the iteration before it stopped. Why those markers stay was not
   found.
+- eco drt 3: the same database in a fresh session, with every one of its
+  55,970 signal and clock wires destroyed and the global guides kept: the
+  router ran to 0 markers in 3,414 s on 6 threads, beside two other runs,
+  with no DRT-1231. A full route from the guides is therefore a way out of
+  the stop, at about the cost of the route stage's own detailed route.
 - snap 3: the first rebuild of commit d65d180, which moved the buffers'
   points to the stacks before legalization. A point over a macro moved up to
   32.1 um along a row; the clock stage gave 34.9 ps of register spread at SS

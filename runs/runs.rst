@@ -1204,6 +1204,19 @@ standard-cell area without taps and macros.
      - 185 markers
      - none
      - rebuild16_17.rst
+   * - eco drt 3
+     - 7
+     - rebuild 15's ECO round 1 database before its detailed route, in a
+       fresh session on 6 threads, with all 55,970 signal and clock wires
+       destroyed and the global guides kept: routed to 0 markers in
+       3,414 s, with no DRT-1231
+     - none
+     - none
+     - none
+     - none
+     - 0 markers
+     - none
+     - rebuild16_17.rst
    * - snap 3
      - 7
      - clean-checkout ``make signoff --record`` of d65d180 (buffers moved to
