@@ -113,3 +113,9 @@ Run ci 3 repeated it on commit eb2a942, which adds the routed ECO's
 slew-report parser check (``make check-eco-slew``) to the placed-design
 checks, with no other run on the machine: ``.ci/run`` in a clean clone with an
 empty home folder passed in 857 s (14 min 17 s).
+
+Run ci 4 repeated it on commit 297563d, which adds the routed ECO's route
+retry and round loop checks (``make check-eco-route`` and ``make
+check-eco-rounds``): ``.ci/run`` in a clean clone with an empty home folder,
+at the lowest priority beside an 8-thread flow run and a 6-thread detailed
+route, passed in 1,064 s (17 min 44 s).

@@ -1154,6 +1154,19 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - ci 4
+     - 7
+     - ``.ci/run`` in a clean clone of commit 297563d with an empty home
+       folder, at the lowest priority beside rebuild 17 and run eco drt 3:
+       passed in 1,064 s, the ECO route retry and round loop checks
+       rejecting their bad cases (FLW-0103, FLW-0105, no marker file)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ci_time.rst
    * - ir tap 1
      - 7
      - the sign-off's drop script run by hand on a copy of rebuild 14
