@@ -159,4 +159,109 @@ the skew over all pins.
 3 Rebuild 17
 ============
 
-Rebuild 17 is written up in section 4 once complete.
+Every stage ran in one ``make`` from 04:17 to 08:23 (4 h 6 min), two ECO
+rounds included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps, SS)
+     - hold (ps, FF)
+     - slew misses
+     - clock figures (SS)
+   * - clock tree
+     - +2.0
+     - none
+     - none
+     - 64 buffers moved to the via stacks, up to 6.9 um; latest 317.8 ps,
+       skew 68.6 ps, spread 34.9 ps, SRAM lead 20.1 ps
+   * - global route, repair rounds
+     - -88.5, then -30.2 after round 1
+     - none
+     - none
+     - latest 332.0 ps, skew 75.3 ps, spread 37.9 ps
+   * - detailed route
+     - none
+     - none
+     - none
+     - 0 markers
+   * - ECO round 0 (extracted)
+     - -37.1
+     - -8.4
+     - 11
+     - none
+   * - ECO round 1
+     - -2.2
+     - +4.2
+     - 0
+     - 491 cells, 1,569 nets; DRT-1231 on ``gain_grid/_30423_/SE``, the
+       cell's 5 nets routed again in the same session (FLW-0104), which
+       ended after 3,185 s with 239 markers (31 shorts, 104 rechecks)
+   * - ECO round 2
+     - +3.8
+     - +5.0
+     - 0
+     - 20 cells, 46 nets, 1,608 s, 0 markers: the fresh session removed
+       all 239
+   * - recovery
+     - +4.1
+     - +5.0
+     - 0
+     - SLVT 29.0% to 1.5%, RVT 62.5% to 93.8%, Liberty leakage at TT
+       287.3 to 72.8 uW
+   * - sign-off
+     - +4.1 (``line_buffer/_7176_/QN`` to the SRAM's ``addr_in[6]``)
+     - +5.0 (scan shift in the gain grid)
+     - 0 (worst 297 ps)
+     - clock slew at TT 57.8 ps; port skew 31.4 ps against 45.45
+
+``signoff run --record`` gave SIGNOFF FAIL with 25 checks passed:
+
+::
+
+    FAIL  slack        36 of 37 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row gauze_pdc:ir: remove the row
+    OPEN  drc          3 of 4 items passed
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ...' at (213.36, 33.11)
+    FAIL  record       0 of 1 items passed
+    SIGNOFF FAIL gauze_pdc (not signed off): 25 passed; failed: ir, slack, record; open: drc
+
+Slack, IR and record failed only on the stale pending rows of commit
+c045a88. The static drop passed on both rails: VDD 1.42% at
+``clk_pix_tap_32`` and VSS 2.76% at ``clk_pix_tap_31`` (213.08, 28.62) um.
+Moving the taps to the VDD stacks took the VDD peak from 3.44% to 1.42%; the
+VSS stacks sit 5.4 um from the VDD ones, and VSS is now the rail with less
+margin. One V1.S.2 marker was left, in the same gain-grid area as rebuild
+16's five.
+
+The project's own checks gave:
+
+::
+
+    PASS  SCAN FLUSH PASS, 0 faults
+    PASS  four-state reset: both, pixel and control, 0 unknown outputs
+    SS    insertion 361.5 ps (350) FAIL, skew 104.9 ps (80) FAIL,
+          spread 61.0 ps (25) FAIL, SRAM lead 30.8 ps (30) FAIL
+    FF    insertion 279.5 ps PASS, skew 95.3 ps FAIL, spread 62.4 ps FAIL,
+          SRAM lead 32.1 ps FAIL
+    PASS  SLVT 1.5% (at most 35%), RVT 93.8% (at least 30%)
+    PASS  floorplan utilization
+
+The clock tree came out much worse than rebuild 16's: at the clock stage the
+spread was already 34.9 ps against 26.1 ps, and extracted it reached 61.0 ps
+against 41.1 ps, with the latest register pin at 361.5 ps. Rebuilds 16 and 17
+differ in their netlists too (synthesis does not repeat), so the share of the
+move in this was not measured; the move is the only change to the tree's
+code, and the first rebuild with it (snap 3) also gave 34.9 ps at its clock
+stage. Which registers arrive late, and whether the move or the placement
+put them there, is not yet known.
+
+4 Outcome
+=========
+
+Neither run is signed off. With pending rows that name only their own misses,
+rebuild 16 would have failed on IR drop and DRC, and rebuild 17 on DRC alone;
+the project's own clock checks miss in both, by more in rebuild 17. The pending
+rows on main now carry rebuild 17's figures, the flow of main.

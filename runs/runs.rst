@@ -1262,16 +1262,20 @@ standard-cell area without taps and macros.
    * - rebuild 17
      - 7
      - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of c045a88
-       (tree buffers at VDD stacks, ECO route retry): clock stage spread
-       34.9 ps; ECO round 0 -37.1 / -8.4 ps, 11 slew misses; round 1
-       stopped with DRT-1231 on ``gain_grid/_30423_/SE``, its second route
-       ended with 239 markers; round 1 -2.2 / +4.2 ps
-     - -2.2 (extracted, ECO round 1)
+       (tree buffers at VDD stacks, ECO route retry), every stage in one
+       make (4 h 6 min): ECO round 1 stopped with DRT-1231 on
+       ``gain_grid/_30423_/SE`` and its second route kept 239 markers;
+       round 2, in a fresh session, +3.8 / +5.0 ps with 0 markers; SIGNOFF
+       FAIL, 25 checks pass, slack, IR and record failed on stale pending
+       rows only (VDD 1.42%, VSS 2.76%), 1 V1.S.2 marker; own checks:
+       insertion 361.5 ps, skew 104.9 ps, spread 61.0 ps and SRAM lead
+       30.8 ps at SS miss
+     - +4.1 (sign-off)
+     - 0
+     - +5.0 (sign-off)
      - none
-     - +4.2
-     - none
-     - 239 router markers
-     - none
+     - 0 router markers, 1 DRC marker
+     - 8,220.1
      - rebuild16_17.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as

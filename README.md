@@ -11,28 +11,33 @@ configured over AXI4-Lite.
 
 <img src="runs/gauze_pdc_place.png" width="640" alt="placed layout, one colour per unit">
 
-The block is **not signed off**, and release 1.0 has not been made. Rebuild
-16, a clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 42e0ef1,
-ran every stage in one make (3 h 7 min) and ended in SIGNOFF FAIL with 25
-checks passed. Every slack item passed (setup +4.8 ps at SS, hold +3.9 ps at
-FF, both modes), but the slack and record checks failed on the pending rows
-that the commit carried from before the run, since nothing failed under them.
-The open items are static IR drop on VDD (3.44% against 3%, at a clock tap at
-a row end beside the gain-grid SRAM) and five V1.S.2 DRC markers on clock tap
-nets. The project's own clock script misses the skew at SS (81.7 ps against
-80), the register spread (41.1 ps against 25) and the SRAM clock lead
-(33.6 ps against 30); the scan flush, four-state reset, Vt mix and
-utilization checks pass. Rebuild 17 (commit c045a88), which places the taps
-at the power grid's via stacks, met DRT-1231 in its first ECO round and
-kept 239 router markers after the second route of that session; its second
-round, in a fresh session, removed them all. The flow now runs another ECO
-round while markers are left (commit 71938c9), not yet in a full run. runs/rebuild16_17.rst holds both
-runs, and runs/runs.rst every run.
+The block is **not signed off**. Release 1.0 is commit 42e0ef1, made with
+open items (runs/release_1_0.rst). Its release run, rebuild 16, a
+clean-checkout `make signoff SIGNOFF_ARGS=--record` of that commit, ran every
+stage in one make (3 h 7 min) and ended in SIGNOFF FAIL with 25 checks
+passed. Every slack item passed (setup +4.8 ps at SS, hold +3.9 ps at FF, both
+modes), but the slack and record checks failed on the pending rows that the
+commit carried from before the run, since nothing failed under them. The open
+items were static IR drop on VDD (3.44% against 3%, at a clock tap at a row
+end beside the gain-grid SRAM) and five V1.S.2 DRC markers on clock tap nets.
+The project's own clock script missed the skew at SS (81.7 ps against 80),
+the register spread (41.1 ps against 25) and the SRAM clock lead (33.6 ps
+against 30); the scan flush, four-state reset, Vt mix and utilization checks
+passed.
 
-The table gives the specification's targets against the latest figure of
-each, with its run and commit. Rebuild 16 is the sign-off run of commit
-42e0ef1; "rebuild 14 cont." is an earlier run carried past its routing gate
-by hand (commit dafd281), whose figures are not those of a sign-off run.
+Rebuild 17, the same of commit c045a88, which places the clock taps at the
+power grid's via stacks, passed the static drop on both rails (VDD 1.42%,
+VSS 2.76%) and left one V1.S.2 marker, with slack, IR and record failing only
+on stale pending rows; but its clock tree missed the insertion target
+(361.5 ps at SS against 350) and more of the skew (104.9 ps) and spread
+(61.0 ps). Its first ECO round stopped with DRT-1231 and kept 239 router
+markers, which its second round, in a fresh session, removed; the flow now
+runs another round while markers are left (commit 71938c9), not yet in a full
+run. runs/rebuild16_17.rst holds both runs, and runs/runs.rst every run.
+
+The table gives the specification's targets against the figures of the
+release run, rebuild 16 of commit 42e0ef1, and, where the flow of main gave
+another, rebuild 17 of commit c045a88.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -43,15 +48,15 @@ by hand (commit dafd281), whose figures are not those of a sign-off run.
 | hold at FF, routed | 0 | -5.2 ps extracted, +3.9 ps after ECO round 1 and after the recovery; +3.9 ps (sign-off, both modes) | rebuild 16 |
 | slew | 320 ps | 0 pins over; worst 302 ps at SS (sign-off electrical check) | rebuild 16 |
 | routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 16 |
-| DRC beyond the rules stock blocks break | none | 5 (V1.S.2, on V1 vias of clock tap nets) | rebuild 16 |
+| DRC beyond the rules stock blocks break | none | 5 (V1.S.2, on V1 vias of clock tap nets); 1 in rebuild 17 | rebuild 16 (42e0ef1); rebuild 17 (c045a88) |
 | LVS (metal and vias to every pin) | clean | clean | rebuild 16 |
-| clock insertion delay, latest | at most 350 ps | 331.6 ps at SS, 255.4 ps at FF (scripts/clock_report.tcl, extracted final database) | rebuild 16 |
-| clock skew | within 80 ps | 81.7 ps at SS, 75.4 ps at FF | rebuild 16 |
-| registers from their mean arrival | within 25 ps | 41.1 ps at SS, 43.0 ps at FF | rebuild 16 |
-| SRAM clock lead | 0 to 30 ps | 17.1 to 33.6 ps at SS, 21.0 to 32.3 ps at FF | rebuild 16 |
+| clock insertion delay, latest | at most 350 ps | 331.6 ps at SS, 255.4 ps at FF (scripts/clock_report.tcl, extracted final database); 361.5 ps at SS in rebuild 17 | rebuild 16; rebuild 17 |
+| clock skew | within 80 ps | 81.7 ps at SS, 75.4 ps at FF; 104.9 and 95.3 ps in rebuild 17 | rebuild 16; rebuild 17 |
+| registers from their mean arrival | within 25 ps | 41.1 ps at SS, 43.0 ps at FF; 61.0 and 62.4 ps in rebuild 17 | rebuild 16; rebuild 17 |
+| SRAM clock lead | 0 to 30 ps | 17.1 to 33.6 ps at SS, 21.0 to 32.3 ps at FF; up to 30.8 and 32.1 ps in rebuild 17 | rebuild 16; rebuild 17 |
 | clock slew at register pins, TT | 60 ps | 45.1 ps, 0 of 8,873 pins over (sign-off clocks check; port skew 34.7 ps against 45.45 ps) | rebuild 16 |
 | clk_ctl mean against clk_pix mean | within 30 ps | 2.5 ps at SS, 20.4 ps at FF | rebuild 16 |
-| static IR drop per rail | at most 3% | VDD 3.44% at clk_pix_tap_24, VSS passes (sign-off check) | rebuild 16 |
+| static IR drop per rail | at most 3% | VDD 3.44% at clk_pix_tap_24, VSS passes (sign-off check); VDD 1.42% and VSS 2.76% in rebuild 17 | rebuild 16; rebuild 17 |
 | power, sustained workload, TT | recorded | 61.55 mW (sign-off power check, final database) | rebuild 16 |
 | SLVT share of placed cells | at most 35% | 29.2% before and 1.6% after the recovery | rebuild 16, scripts/vt_mix.py |
 | RVT share of placed cells | at least 30% | 62.2% before and 93.5% after the recovery | rebuild 16 |
@@ -92,8 +97,10 @@ Closed:
   as the sign-off does (run sdc order 1); the former gauze_pdc:slack row is
   removed
 - one uninterrupted `make signoff SIGNOFF_ARGS=--record` of one commit:
-  rebuild 16 (42e0ef1) ran every stage, and runs/signoff.csv is its record;
-  the former gauze_pdc:record row is removed
+  rebuilds 16 (42e0ef1) and 17 (c045a88) ran every stage; runs/signoff.csv
+  is rebuild 16's record, the release's; the former gauze_pdc:record row is
+  removed
+- release 1.0 (commit 42e0ef1, not signed off; runs/release_1_0.rst)
 - clock slew at the register pins and port skew: the sign-off clocks check
   passes (45.1 ps at TT, port skew 34.7 ps, rebuild 16)
 - slew and capacitance: no pin over after one routed ECO round (rebuild 16).
@@ -101,8 +108,8 @@ Closed:
   the limit on the extracted parasitics (flow/lib/eco_slew.tcl, `make
   check-eco-slew` for its report parser), and stops when a round repeats the
   last
-- clock insertion delay: 331.6 ps at SS on the extracted final database
-  (rebuild 16)
+- clock insertion delay in the release: 331.6 ps at SS on the extracted
+  final database (rebuild 16); rebuild 17 misses it (open, below)
 - routed ECO: each extraction runs in a session of its own, and a round
   reroutes only the nets that repair changed (runs/eco_reroute.rst); on
   rebuild 16 one round took -25.4 ps, -5.2 ps and 8 slew misses to +8.0 ps,
@@ -117,31 +124,34 @@ Closed:
   routing without power and fill, and the clock tree (runs/runs.rst,
   section 2)
 
-Open (signoff/pending lists each miss with its figure and attempts):
-- static IR drop on VDD: 3.44% at `clk_pix_tap_24` (gauze_pdc:ir), a tap at
-  the row end beside the gain-grid SRAM, 7.8 um along its rails from the
-  first VDD via stack; with taps moved to the stack by hand the worst cell
-  read 2.21% (run ir tap 1). The flow now moves each tap and H-tree buffer to
-  the nearest stack of its row (commit c045a88); rebuild 17, its full run,
-  had not reached the drop check when these figures were written
-- five V1.S.2 DRC markers (gauze_pdc:drc), each on a V1 via of a clock tap
-  net at a load pin in the gain-grid area, where the router left none; the
-  second shape of each pair was not identified
-- clock skew 81.7 ps at SS against 80, register spread 41.1 ps at SS and
-  43.0 ps at FF against 25 (clock_skew): 26.1 ps of spread at the clock
-  stage grows to 30.6 ps on global routes and 41.1 ps extracted
-- SRAM clock lead: up to 33.6 ps at SS against 30 (clock_sram_early)
+Open (signoff/pending lists each miss of main's flow, rebuild 17, with its
+figure and attempts):
+- DRC: one V1.S.2 marker in rebuild 17 and five in rebuild 16, on V1 vias in
+  the gain-grid area (in rebuild 16 each on a clock tap net at a load pin),
+  where the router left none; the second shape of each pair was not
+  identified, and no fix was tried (gauze_pdc:drc)
+- the clock tree: with its buffers at the via stacks (rebuild 17) the latest
+  register pin is 361.5 ps at SS against 350 (clock_insertion), the skew
+  104.9 ps against 80 and the register spread 61.0 ps against 25
+  (clock_skew), against 331.6, 81.7 and 41.1 ps without the move (rebuild
+  16); the cause of the difference was not measured, since the two runs'
+  netlists differ too
+- SRAM clock lead: up to 32.1 ps against 30 (clock_sram_early)
+- static IR drop: passes with the taps at the VDD stacks (rebuild 17), but
+  VSS, whose stacks sit 5.4 um away, is now at 2.76% against 3%; the release
+  misses it on VDD (3.44%)
 - the routed ECO's detailed route: in rebuilds 15 and 17 it stopped with
   DRT-1231 on a scan-enable pin of a gain-grid flop that the round had not
   touched, and a second route of that cell's nets in the same session left
   239 markers (rebuild 17) or 185 (run eco drt 2) that no iteration removed;
-  rebuild 17's next round, in a session of its own, removed all 239. The
-  cause of the stop was not found. The flow now runs another round while
-  markers are left, and routes every wire again after a second stop (commit
-  71938c9; `make check-eco-route` and `make check-eco-rounds` against
-  stand-ins), not yet in a full run
+  rebuild 17's next round, in a session of its own, removed all 239, and a
+  full route from the global guides cleared the stop on rebuild 15's
+  database (run eco drt 3). The cause of the stop was not found. The flow now
+  runs another round while markers are left, and routes every wire again
+  after a second stop (commit 71938c9; `make check-eco-route` and `make
+  check-eco-rounds` against stand-ins), not yet in a full run
 - a commit's pending rows must be exactly the misses of its own run, so the
-  rows written before a run can fail it (rebuild 16)
+  rows written before a run can fail it (rebuilds 16 and 17)
 - synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
   put 13 buffers on the line-buffer copy slots in a different order, so the
   instance names and the placement differ between clean runs, and every later
@@ -150,12 +160,10 @@ Open (signoff/pending lists each miss with its figure and attempts):
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
   constraint
-- release 1.0 has not been made
 
-Figures in this README come from commit 42e0ef1 (rebuild 16) unless a row
-names another run: dafd281 (rebuild 14 and its continuation), c045a88
-(rebuild 17), and eb2a942 and 297563d (CI time); the README itself is of the commit that
-holds it.
+Figures in this README come from commit 42e0ef1 (rebuild 16, the release
+run) unless they name another run: c045a88 (rebuild 17), and eb2a942 and
+297563d (CI time); the README itself is of the commit that holds it.
 
 ## Layout
 
