@@ -255,8 +255,22 @@ against 41.1 ps, with the latest register pin at 361.5 ps. Rebuilds 16 and 17
 differ in their netlists too (synthesis does not repeat), so the share of the
 move in this was not measured; the move is the only change to the tree's
 code, and the first rebuild with it (snap 3) also gave 34.9 ps at its clock
-stage. Which registers arrive late, and whether the move or the placement
-put them there, is not yet known.
+stage. The late arrivals were read from both runs' final databases with
+their SS extraction (run late 1, the project's SDC and the late arrival at
+each register clock pin, as scripts/clock_report.tcl takes it):
+
+- rebuild 17: the 15 latest register pins, 359.2 to 361.5 ps, all hang on
+  one leaf gate, ``gain_grid/pipe_gate.gate_clone_4`` (ICGx8DC at
+  (199.7, 35.6) um, fed by ``clk_pix_tap_26``), whose 24 registers spread
+  over 26 um by 29 um, more than the 30 um span that the leaf groups are
+  meant to keep. 472 register pins arrive after 340 ps, and the clk_pix mean
+  is 300.5 ps.
+- rebuild 16: the latest, 331.3 to 331.6 ps, hang on two gain-grid entry
+  gates on the same tap, each with 12 registers; no register pin arrives
+  after 340 ps, and the mean is 290.5 ps.
+
+Whether the move of the taps or the different placement spread that group,
+and shifted the mean by 10 ps, was not found this session.
 
 4 Outcome
 =========

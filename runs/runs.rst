@@ -1154,6 +1154,20 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - late 1
+     - 7
+     - the late clock arrival at every clk_pix register pin of rebuilds 16
+       and 17 at SS with their extraction: rebuild 17's 15 latest (359 to
+       361.5 ps) all behind ``gain_grid/pipe_gate.gate_clone_4``, 24
+       registers over 26 x 29 um, 472 pins after 340 ps, mean 300.5 ps;
+       rebuild 16's latest 331.6 ps, none after 340 ps, mean 290.5 ps
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild16_17.rst
    * - ci 4
      - 7
      - ``.ci/run`` in a clean clone of commit 297563d with an empty home
