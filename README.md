@@ -134,8 +134,10 @@ figure and attempts):
   register pin is 361.5 ps at SS against 350 (clock_insertion), the skew
   104.9 ps against 80 and the register spread 61.0 ps against 25
   (clock_skew), against 331.6, 81.7 and 41.1 ps without the move (rebuild
-  16); the cause of the difference was not measured, since the two runs'
-  netlists differ too
+  16). In rebuild 17 the 15 latest register pins all hang on one leaf gate
+  whose 24 registers spread over 26 x 29 um (run late 1); whether the move or
+  the placement caused that was not found, since the two runs' netlists
+  differ too
 - SRAM clock lead: up to 32.1 ps against 30 (clock_sram_early)
 - static IR drop: passes with the taps at the VDD stacks (rebuild 17), but
   VSS, whose stacks sit 5.4 um away, is now at 2.76% against 3%; the release
