@@ -119,3 +119,7 @@ retry and round loop checks (``make check-eco-route`` and ``make
 check-eco-rounds``): ``.ci/run`` in a clean clone with an empty home folder,
 at the lowest priority beside an 8-thread flow run and a 6-thread detailed
 route, passed in 1,064 s (17 min 44 s).
+
+Run ci 5 repeated it on commit cee4668, the landing of this record's
+session, with no other run on the machine: ``.ci/run`` in a clean clone with
+an empty home folder passed in 798 s (13 min 18 s).

@@ -1181,6 +1181,17 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - ci 5
+     - 7
+     - ``.ci/run`` in a clean clone of commit cee4668 with an empty home
+       folder, alone on the machine: passed in 798 s
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ci_time.rst
    * - ir tap 1
      - 7
      - the sign-off's drop script run by hand on a copy of rebuild 14

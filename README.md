@@ -164,8 +164,8 @@ figure and attempts):
   constraint
 
 Figures in this README come from commit 42e0ef1 (rebuild 16, the release
-run) unless they name another run: c045a88 (rebuild 17), and eb2a942 and
-297563d (CI time); the README itself is of the commit that holds it.
+run) unless they name another run: c045a88 (rebuild 17), and eb2a942, 297563d
+and cee4668 (CI time); the README itself is of the commit that holds it.
 
 ## Layout
 
@@ -205,8 +205,9 @@ run --early` on the placed database side by side (runs/ci_time.rst). The paralle
 commit 834a658 with an empty build folder, run at low priority beside an
 8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `.ci/run`
 with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
-other run on the machine, and 1,064 s from a clean clone of commit 297563d at
-the lowest priority beside two flow runs (run ci 4). `make place` runs the flow to
+other run on the machine, 1,064 s from a clean clone of commit 297563d at
+the lowest priority beside two flow runs (run ci 4), and 798 s from a clean
+clone of commit cee4668 alone (run ci 5). `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
