@@ -8,7 +8,7 @@
 KIT        := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(BUILD)/views
 PYTHON_KL  ?= $(or $(PYTHON_EXE),python3)
-STAGE_LIBS := flow/lib/views.tcl flow/lib/corners.tcl flow/lib/clocks.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+STAGE_LIBS := flow/lib/asap7.tcl flow/lib/views.tcl flow/lib/corners.tcl flow/lib/clocks.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree and routing

@@ -260,6 +260,7 @@ proc eco_detailed_route {drc_file} {
 
 set start [clock seconds]
 global_route -end_incremental
+kit_router_rules
 eco_detailed_route $::env(ECO_OUT).drc.rpt
 utl::info FLW 82 [format "ECO route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
 

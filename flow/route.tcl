@@ -126,7 +126,9 @@ check_antennas -report_file $build_dir/5_2_antenna.rpt
 # Detailed route
 # ----------------------------------------------------------------------
 
-# The layers are those given to set_routing_layers above
+# The layers are those given to set_routing_layers above, and the V1 cut
+# spacing is the kit's corner rule (flow/lib/asap7.tcl)
+kit_router_rules
 detailed_route \
     -output_drc $build_dir/5_2_route.drc.rpt \
     -verbose 1

@@ -80,3 +80,32 @@ set kit_dont_use {
 # Extraction values for M8 and M9, which the kit leaves without
 # resistance, in ohm per square
 set kit_upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------
+# Router rules
+# ----------------------------------------------------------------------
+
+# The kit's design rules ask 23 nm corner to corner between two V1 cuts
+# whose M2 ends 5 nm past them (V1.S.2), where its technology LEF gives
+# the router only 18 nm between any two V1 cuts. Pin access points off the
+# M1 track left V1 pairs 20.6 nm apart corner to corner on neighbouring M2
+# tracks, at one to five places a run (rebuilds 16 and 17). The router is
+# given 23 nm between every two V1 cuts: stricter than the rule, which
+# allows 18 nm to cuts that face each other.
+set kit_v1_cut_spacing 23
+
+proc kit_router_rules {} {
+    set layer [[ord::get_db_tech] findLayer V1]
+    set rules [$layer getV54SpacingRules]
+    if {[llength $rules] != 1} {
+        utl::error FLW 107 "the kit's V1 layer has [llength $rules] cut spacing rules, not one"
+    }
+    set rule [lindex $rules 0]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set spacing [expr {round($::kit_v1_cut_spacing * $dbu / 1000.0)}]
+    if {[$rule getSpacing] != $spacing} {
+        utl::info FLW 108 [format "V1 cut spacing for the router: %.3f um, was %.3f um" \
+            [expr {double($spacing) / $dbu}] [expr {double([$rule getSpacing]) / $dbu}]]
+        $rule setSpacing $spacing
+    }
+}
