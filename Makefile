@@ -23,7 +23,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds check-router-rules early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -102,7 +102,7 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds check-router-rules early
 
 # The routed ECO's slew report parser takes its good case and must stop
 # on its bad one
@@ -114,6 +114,11 @@ check-eco-slew:
 # not in the block or a missing marker file
 check-eco-route: place
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/eco_route_retry_test.tcl
+
+# The router's V1 cut spacing: 23 nm after kit_router_rules, and a stop
+# on a technology with more than the kit's one V1 spacing rule
+check-router-rules: place
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/router_rules_test.tcl
 
 # The ECO's round loop with a stand-in openroad: markers left by a round's
 # route bring another round, and a round without a marker file stops it

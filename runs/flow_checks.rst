@@ -73,6 +73,15 @@ The inputs and the lines that the checks printed are listed below.
        that markers left by a round bring another round and that a clean or
        repeated round ends the loop)
      - ``ECO round 1 wrote no marker file .../6_eco.round1.odb.drc.rpt``
+   * - the router's V1 cut spacing rule (FLW-0107, kit_router_rules in
+       flow/lib/asap7.tcl)
+     - a second V1 cut spacing rule added to the placed database's
+       technology (``make check-router-rules``,
+       scripts/router_rules_test.tcl, which also checks that the spacing
+       reads 23 nm after the procedure); with the spacing set back to 18 nm
+       in flow/lib/asap7.tcl the test's good case failed
+     - ``[ERROR FLW-0107] the kit's V1 layer has 2 cut spacing rules, not
+       one``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check
