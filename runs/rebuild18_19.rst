@@ -1,0 +1,102 @@
+=======================================================
+Rebuilds 18 and 19: the ECO round loop and the V1 rule
+=======================================================
+
+1 Runs
+======
+
+Both runs are ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+main into an empty build folder, on 8 threads, side by side on the 15 cores,
+each clone beside the project so that the lock check compares the lock.
+
+- Rebuild 18, commit 6858cbb: the flow of rebuild 17 with the routed ECO's
+  round loop (another round, in a session of its own, while the last left
+  router markers; commit 71938c9), its first full run. Its pending rows are
+  rebuild 17's misses, gauze_pdc:drc among them.
+- Rebuild 19, commit 61b8ca9: rebuild 18 with the router given 23 nm between
+  V1 cuts before each detailed route (runs/drc_v1_spacing.rst), and the
+  gauze_pdc:drc row dropped.
+
+Synthesis gave rebuild 19 the same netlist as rebuild 17, byte for byte, and
+the same placed database, so rebuild 19 differs from rebuild 17 only from
+detailed routing on. Rebuild 18 had a netlist of its own, the third in four
+clean runs (16, 17, 18, 19).
+
+2 The clock tree and the move to the via stacks
+===============================================
+
+Rebuild 17's tree was worse than rebuild 16's from its clock stage on
+(runs/rebuild16_17.rst), and the runs differed both in the move of the taps
+and H-tree buffers to the VDD via stacks and in their netlists. Run snap cmp
+1 ran the clock stage of commit 6858cbb, with the move, on 4 threads on
+rebuild 16's placed database, so that only the move differs from rebuild 16.
+It moved 64 tree buffers, by up to 5.9 um (FLW-0076). The flow's clock
+figures at SS (flow/lib/clocks.tcl, the clock stage's report before and after
+its repair, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement, tree
+     - mean
+     - latest
+     - skew
+     - spread
+     - SRAM lead, most
+   * - rebuild 16, without the move
+     - 277.6 / 277.1
+     - 303.1 / 303.1
+     - 49.9 / 51.4
+     - 25.4 / 26.1
+     - 18.8 / 18.9
+   * - rebuild 16, with the move (snap cmp 1)
+     - 277.1 / 276.6
+     - 303.2 / 302.9
+     - 48.0 / 47.9
+     - 26.1 / 26.3
+     - 21.9 / 21.7
+   * - rebuild 17, with the move
+     - 284.6 / 284.0
+     - 317.6 / 317.8
+     - 68.6 / 68.6
+     - 35.6 / 34.9
+     - 19.7 / 20.1
+   * - rebuild 18, with the move
+     - 279.2 / 278.8
+     - 308.6 / 307.1
+     - 62.1 / 61.0
+     - 32.7 / 32.8
+     - 19.0 / 18.7
+
+The move changed rebuild 16's tree by under 2 ps in mean, latest and spread,
+and 3 ps in the SRAM lead. Rebuild 17's worse tree came with its placement,
+that is with its netlist, and not with the move. The tree's figures thus
+change by up to 15 ps in latest insertion and 10 ps in spread between clean
+runs of the same flow, as synthesis hands the placer another netlist.
+
+3 Synthesis that repeats
+========================
+
+Run synth repeat 1 ran flow/synth.tcl four times side by side on the same
+inputs, in build folders of their own:
+
+- as it stands, in one Yosys process: four netlists, two of them those of
+  rebuilds 16 and 18. They differ in 34 lines, all on the buffers that
+  ``insbuf`` puts between the aliases of the line buffer's ``copy_slot``
+  registers (``(* keep *)`` wires of each bank, whose registers synthesis
+  merged): which bank's alias drives which;
+- with the design written to RTLIL after every step: the files after
+  elaboration, generic synthesis, flop mapping and ABC were the same in all
+  four runs, and those after ``hilomap`` differed;
+- from ABC's file read back in a new process, the remaining steps
+  (``setundef``, ``splitnets``, ``opt_clean``, ``hilomap``, ``insbuf``) four
+  times: one netlist;
+- read back with ``design -reset`` in the same process: four netlists again.
+
+The passes after ABC thus follow something that the process carries and the
+file does not, most likely the order in which Yosys first numbered the
+names. Branch synth-repeat (commit be38a45) ends flow/synth.tcl with the
+mapped design in a file and runs the remaining steps in a second process,
+flow/synth_finish.tcl: four runs gave one netlist, with the same 51,658 cells
+and 24,203.8 um2 as rebuild 19's. The branch has not been through a full run,
+so main keeps the one-process synthesis that rebuilds 18 and 19 ran.
