@@ -1302,6 +1302,58 @@ standard-cell area without taps and macros.
      - 0 router markers, 1 DRC marker
      - 8,220.1
      - rebuild16_17.rst
+   * - v1 scan 1
+     - 7
+     - every V1 cut of rebuilds 16 and 17's final databases (wires, supply vias,
+       cells' pin and obstruction shapes) and every corner-to-corner pair under
+       23 nm: rebuild 17 one pair (20.6 nm, the sign-off marker), rebuild 16
+       seven (the five sign-off markers and two more), each a router V1 on a tap
+       net beside the V1 of a clock gate's own CLK pin
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - drc_v1_spacing.rst
+   * - v1 rule 1
+     - 7
+     - rebuild 17's global-route database routed again with 23 nm between V1
+       cuts, 6 threads: 35 min 45 s, markers 13,694 to 0 in five iterations, no
+       pin without access, 0 V1 pairs under 23 nm (scan as v1 scan 1)
+     - none
+     - none
+     - none
+     - none
+     - 0 router markers
+     - none
+     - drc_v1_spacing.rst
+   * - snap cmp 1
+     - 7
+     - the clock stage of 6858cbb (tree buffers moved to the VDD via stacks) on
+       rebuild 16's placed database, 4 threads: 64 buffers moved up to 5.9 um;
+       latest insertion 302.9 ps, spread 26.3 ps at SS against rebuild 16's
+       303.1 and 26.1 ps without the move and rebuild 17's 317.8 and 34.9 ps
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild18_19.rst
+   * - synth repeat 1
+     - 7
+     - flow/synth.tcl four times side by side: four netlists, differing only in
+       insbuf's copy_slot alias buffers; the mapped design after ABC the same
+       file in all four; the steps after it in a second process (branch
+       synth-repeat, be38a45): one netlist in four runs, 51,658 cells
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild18_19.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
