@@ -42,6 +42,12 @@ hand in an OpenROAD Python session, not a check of the project.
   sign-off markers; the check did not count the two at (245.196, 22.860) and
   (257.940, 62.820) um as V1.S.2.
 
+- Rebuild 18 (below, run v1 scan 2): four pairs, three at 20.6 nm and one at 18.4 nm, of
+  the same kind (two on disparity-unit gates, one in the gain grid, one on a
+  line-buffer hold gate). The sign-off check reported the two at (88.08,
+  49.31) and (89.21, 49.31) um: its deck runs on 100 of the die's 496
+  windows, so it sees a share of the pairs only.
+
 Both cuts of each pair are on the same net, which is why no second routed V1
 was found beside the markers before (runs/rebuild16_17.rst): the second cut
 belongs to the cell. The router reached the clock gate's CLK pin on one of
@@ -83,8 +89,15 @@ with the 23 nm rule, on 6 threads, beside rebuild 18:
      - 35 min 45 s
      - 0
 
+   * - run v1 rule 2, rebuild 16's global-route database, 23 nm (6
+       threads, at low priority beside rebuilds 18 and 19)
+     - 14,014, 1,813, 1,193, 24, 0
+     - 59 min 51 s
+     - 0 (seven in rebuild 16's final database)
+
 The router had no pin without an access point and no warning. The rule
-therefore went into the flow ahead of rebuild 19.
+went into the flow ahead of rebuild 19, after run v1 rule 1; run v1 rule 2
+ran beside rebuild 19 and confirmed it on a second placement.
 
 4 Before and after
 ==================
@@ -99,15 +112,15 @@ therefore went into the flow ahead of rebuild 19.
    * - rebuild 16
      - 42e0ef1
      - 18 nm
-     - 5 V1.S.2
+     - 5 V1.S.2; 7 pairs on the die (run v1 scan 1)
    * - rebuild 17
      - c045a88
      - 18 nm
-     - 1 V1.S.2
+     - 1 V1.S.2; 1 pair on the die (run v1 scan 1)
    * - rebuild 18
      - 6858cbb
      - 18 nm
-     - (running)
+     - 2 V1.S.2 on 100 of 496 windows; 4 pairs on the die (run v1 scan 2)
    * - rebuild 19
      - 61b8ca9
      - 23 nm

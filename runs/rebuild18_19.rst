@@ -100,3 +100,47 @@ mapped design in a file and runs the remaining steps in a second process,
 flow/synth_finish.tcl: four runs gave one netlist, with the same 51,658 cells
 and 24,203.8 um2 as rebuild 19's. The branch has not been through a full run,
 so main keeps the one-process synthesis that rebuilds 18 and 19 ran.
+
+4 Rebuild 18
+============
+
+Commit 6858cbb, 09:00 to 12:31 (3 h 31 min), beside rebuild 19 from 09:54.
+Extracted after routing: setup -26.1 ps at SS, hold -6.2 ps at FF, 3 slew
+misses. One ECO round repaired 306 cells and routed 1,681 nets again in
+1,943 s with 0 router markers, to +3.1 / +3.1 ps with no slew miss, so the
+round loop had nothing more to do. The recovery raised the share of RVT cells
+from 62.3% to 92.7% and SLVT fell from 29.0% to 1.8%.
+
+``signoff run --record``:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.6339 % (at most 3), 11.4 mV at clk_pix_tap_41 (212.868, 54.27)
+            drop/VSS 2.86 % (at most 3), 20 mV at clk_pix_tap_23 (105.084, 54)
+    OPEN  drc          3 of 4 items passed
+            fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both
+            with a 5 nm M2 end-cap : 23nm' at (88.08, 49.31) in gauze_pdc, (89.21, 49.31) in gauze_pdc
+            note: the deck ran on 100 of the die's 496 windows; --seed draws others
+    SIGNOFF OPEN gauze_pdc (not signed off): 27 passed; open: drc; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+It is the first recorded run whose only sign-off miss is a pending row, the
+V1.S.2 row that the commit carried; setup +3.6 ps, hold +4.4 ps, power
+62.77 mW (runs/signoff.csv of that run, not committed: the committed record
+is rebuild 19's). Run v1 scan 2 found four V1 pairs under 23 nm on the die,
+two of them in the windows that the check drew (runs/drc_v1_spacing.rst).
+
+The project's own checks: scan flush, four-state reset, Vt mix (SLVT 1.8%,
+RVT 92.7%) and utilization pass; the clock script gives, at SS and FF:
+
+::
+
+    SS  insertion 345.4 ps (350) PASS, skew 88.2 ps (80) FAIL,
+        spread 45.9 ps (25) FAIL, SRAM lead 41.2 ps (30) FAIL
+    FF  insertion 260.6 ps PASS, skew 78.5 ps PASS, spread 40.5 ps FAIL,
+        SRAM lead 36.4 ps FAIL
+
+VSS drop is now 2.86%, 0.14 points under its limit, at a tap moved to a VDD
+via stack.

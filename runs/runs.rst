@@ -1302,6 +1302,22 @@ standard-cell area without taps and macros.
      - 0 router markers, 1 DRC marker
      - 8,220.1
      - rebuild16_17.rst
+   * - rebuild 18
+     - 7
+     - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 6858cbb
+       (rebuild 17's flow with the ECO round loop), every stage in one make
+       (3 h 31 min): one ECO round, 1,681 nets in 1,943 s, 0 markers;
+       SIGNOFF OPEN, 27 checks pass, drc open under its pending row (2
+       V1.S.2 markers on 100 windows), IR VDD 1.63%, VSS 2.86%; own checks:
+       skew 88.2 ps, spread 45.9 ps and SRAM lead 41.2 ps at SS miss,
+       insertion 345.4 ps passes
+     - +3.6 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - none
+     - 0 router markers, 2 DRC markers
+     - 8,319.5
+     - rebuild18_19.rst
    * - v1 scan 1
      - 7
      - every V1 cut of rebuilds 16 and 17's final databases (wires, supply vias,
