@@ -1344,6 +1344,42 @@ standard-cell area without taps and macros.
      - 0 router markers
      - none
      - drc_v1_spacing.rst
+   * - v1 rule 2
+     - 7
+     - rebuild 16's global-route database routed again with 23 nm between V1
+       cuts, 6 threads at low priority beside rebuilds 18 and 19: 59 min 51 s,
+       markers 14,014 to 0 in five iterations, 0 V1 pairs under 23 nm (against
+       seven in rebuild 16's final database)
+     - none
+     - none
+     - none
+     - none
+     - 0 router markers
+     - none
+     - drc_v1_spacing.rst
+   * - v1 scan 2
+     - 7
+     - the scan of run v1 scan 1 on rebuild 18's final database: four pairs
+       under 23 nm, each a tap net's V1 beside a clock gate's CLK pin V1, two of
+       them the sign-off markers
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - drc_v1_spacing.rst
+   * - v1 scan 3
+     - 7
+     - the same scan on rebuild 19's ECO database, whose wires the final
+       database keeps: 0 pairs under 23 nm among 3,045,417 V1 cuts
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - drc_v1_spacing.rst
    * - snap cmp 1
      - 7
      - the clock stage of 6858cbb (tree buffers moved to the VDD via stacks) on
