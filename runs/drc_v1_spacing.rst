@@ -124,4 +124,4 @@ ran beside rebuild 19 and confirmed it on a second placement.
    * - rebuild 19
      - 61b8ca9
      - 23 nm
-     - (running)
+     - cut off before sign-off; 0 pairs on the ECO database (run v1 scan 3)

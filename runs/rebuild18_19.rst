@@ -129,7 +129,7 @@ from 62.3% to 92.7% and SLVT fell from 29.0% to 1.8%.
 It is the first recorded run whose only sign-off miss is a pending row, the
 V1.S.2 row that the commit carried; setup +3.6 ps, hold +4.4 ps, power
 62.77 mW (runs/signoff.csv of that run, not committed: the committed record
-is rebuild 19's). Run v1 scan 2 found four V1 pairs under 23 nm on the die,
+is that of the run that the README names). Run v1 scan 2 found four V1 pairs under 23 nm on the die,
 two of them in the windows that the check drew (runs/drc_v1_spacing.rst).
 
 The project's own checks: scan flush, four-state reset, Vt mix (SLVT 1.8%,
@@ -144,3 +144,28 @@ RVT 92.7%) and utilization pass; the clock script gives, at SS and FF:
 
 VSS drop is now 2.86%, 0.14 points under its limit, at a tap moved to a VDD
 via stack.
+
+5 Rebuild 19, cut off
+=====================
+
+Commit 61b8ca9, from 09:54, beside rebuild 18. The machine was shut down at
+about 13:40, while the final stage and the views ran, so the run has no
+sign-off result and no record, and its build folder and log were lost with the
+machine. The figures below were read off its log while it ran:
+
+- placement: setup +2.0 ps at SS;
+- detailed route with 23 nm between V1 cuts: 35 min 19 s, 0 violations, the
+  rule's message FLW-0108 in the log;
+- extracted: setup -39.9 ps at SS, hold -12.9 ps at FF, 10 slew misses;
+- ECO round 1: 601 cells, 1,785 nets routed again in 2,169 s, 0 markers, to
+  +1.1 / -3.2 ps; round 2, in a session of its own: 103 cells, 217 nets in
+  1,669 s, 0 markers, to +6.9 / +0.4 ps;
+- recovery: SLVT 28.9% to 1.5%, RVT 62.5% to 93.7%, TT leakage 287.3 to
+  72.6 uW; after it setup +5.1 ps at SS and hold +0.4 ps at FF, shift-mode hold
+  met;
+- run v1 scan 3 on its ECO database: 0 V1 pairs under 23 nm among 3,045,417
+  cuts (runs/drc_v1_spacing.rst).
+
+Rebuild 19 thus showed the rule at work through routing and two ECO rounds,
+but it is not a sign-off run. Rebuilds 20 and 21 (runs/rebuild20_21.rst) run
+the same flow again from clean checkouts.

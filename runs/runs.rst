@@ -1318,6 +1318,21 @@ standard-cell area without taps and macros.
      - 0 router markers, 2 DRC markers
      - 8,319.5
      - rebuild18_19.rst
+   * - rebuild 19
+     - 7
+     - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 61b8ca9
+       (23 nm between V1 cuts), beside rebuild 18; cut off by the machine's
+       shutdown during the final stage, with no sign-off result: routed with 0
+       violations in 35 min 19 s, extracted -39.9 / -12.9 ps, two ECO rounds
+       (1,785 and 217 nets, 0 markers) to +6.9 / +0.4 ps, recovery to SLVT
+       1.5%, RVT 93.7%, +5.1 / +0.4 ps (flow)
+     - +5.1 (flow)
+     - none
+     - +0.4 (flow)
+     - none
+     - 0 router markers
+     - none
+     - rebuild18_19.rst
    * - v1 scan 1
      - 7
      - every V1 cut of rebuilds 16 and 17's final databases (wires, supply vias,
