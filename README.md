@@ -27,13 +27,22 @@ passed.
 
 Rebuild 17, the same of commit c045a88, which places the clock taps at the
 power grid's via stacks, passed the static drop on both rails (VDD 1.42%,
-VSS 2.76%) and left one V1.S.2 marker, with slack, IR and record failing only
-on stale pending rows; but its clock tree missed the insertion target
-(361.5 ps at SS against 350) and more of the skew (104.9 ps) and spread
-(61.0 ps). Its first ECO round stopped with DRT-1231 and kept 239 router
-markers, which its second round, in a fresh session, removed; the flow now
-runs another round while markers are left (commit 71938c9), not yet in a full
-run. runs/rebuild16_17.rst holds both runs, and runs/runs.rst every run.
+VSS 2.76%) and left one V1.S.2 marker; its clock tree missed the insertion
+target (361.5 ps at SS against 350). Rebuild 18, the same of commit 6858cbb,
+with the routed ECO's round loop, ended in SIGNOFF OPEN: 27 checks passed and
+the one miss, two V1.S.2 markers, stood under the pending row that the commit
+carried (setup +3.6 ps at SS, hold +4.4 ps at FF, VDD 1.63%, VSS 2.86%).
+runs/rebuild16_17.rst and runs/rebuild18_19.rst hold these runs, and
+runs/runs.rst every run.
+
+Each V1.S.2 marker pairs a router V1 on a clock tap net with the V1 that a
+clock gate's own CLK pin carries, 18.4 to 20.6 nm apart corner to corner,
+where the kit's router rules give 18 nm and the deck wants 23 nm. Commit
+61b8ca9 gives the router 23 nm between V1 cuts before every detailed route
+(runs/drc_v1_spacing.rst); two placements routed again with it, and the ECO
+database of rebuild 19, had no V1 pair under 23 nm. Rebuild 19, the first
+full run of that commit, was cut off by the machine's shutdown before its
+sign-off step.
 
 The table gives the specification's targets against the figures of the
 release run, rebuild 16 of commit 42e0ef1, and, where the flow of main gave
@@ -126,10 +135,10 @@ Closed:
 
 Open (signoff/pending lists each miss of main's flow, rebuild 17, with its
 figure and attempts):
-- DRC: one V1.S.2 marker in rebuild 17 and five in rebuild 16, on V1 vias in
-  the gain-grid area (in rebuild 16 each on a clock tap net at a load pin),
-  where the router left none; the second shape of each pair was not
-  identified, and no fix was tried (gauze_pdc:drc)
+- DRC: V1.S.2 markers on clock tap nets (5 in rebuild 16, 1 in rebuild 17,
+  2 in rebuild 18) come from 18 nm between V1 cuts in the router's rules; the
+  router now keeps 23 nm (commit 61b8ca9), not yet in a full run that
+  reached sign-off
 - the clock tree: with its buffers at the via stacks (rebuild 17) the latest
   register pin is 361.5 ps at SS against 350 (clock_insertion), the skew
   104.9 ps against 80 and the register spread 61.0 ps against 25
@@ -144,28 +153,30 @@ figure and attempts):
   misses it on VDD (3.44%)
 - the routed ECO's detailed route: in rebuilds 15 and 17 it stopped with
   DRT-1231 on a scan-enable pin of a gain-grid flop that the round had not
-  touched, and a second route of that cell's nets in the same session left
-  239 markers (rebuild 17) or 185 (run eco drt 2) that no iteration removed;
-  rebuild 17's next round, in a session of its own, removed all 239, and a
-  full route from the global guides cleared the stop on rebuild 15's
-  database (run eco drt 3). The cause of the stop was not found. The flow now
-  runs another round while markers are left, and routes every wire again
-  after a second stop (commit 71938c9; `make check-eco-route` and `make
-  check-eco-rounds` against stand-ins), not yet in a full run
+  touched; the cause of the stop was not found. The flow runs another round,
+  in a session of its own, while markers are left, and routes every wire
+  again after a second stop (commit 71938c9). Rebuild 18 needed one round and
+  rebuild 19 two, each ending with 0 markers and no stop, so the fall-backs
+  have run only against stand-ins (`make check-eco-route`, `make
+  check-eco-rounds`)
 - a commit's pending rows must be exactly the misses of its own run, so the
   rows written before a run can fail it (rebuilds 16 and 17)
-- synthesis does not repeat: two runs of flow/synth.tcl on the same inputs
-  put 13 buffers on the line-buffer copy slots in a different order, so the
-  instance names and the placement differ between clean runs, and every later
-  figure with them
+- synthesis does not repeat: the passes after ABC in one Yosys process put
+  the buffers between the line buffer's copy-slot aliases in another order
+  from run to run, so the instance names and the placement differ between
+  clean runs, and the clock figures move with them by up to 15 ps of latest
+  insertion (runs/rebuild18_19.rst, section 2). Running those passes in a
+  second process gave one netlist in four runs (branch synth-repeat), not yet
+  on main
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
   constraint
 
 Figures in this README come from commit 42e0ef1 (rebuild 16, the release
-run) unless they name another run: c045a88 (rebuild 17), and eb2a942, 297563d
-and cee4668 (CI time); the README itself is of the commit that holds it.
+run) unless they name another run: c045a88 (rebuild 17), 6858cbb (rebuild
+18), 61b8ca9 (rebuild 19 and runs v1 rule 1 and 2), and eb2a942, 297563d and
+cee4668 (CI time); the README itself is of the commit that holds it.
 
 ## Layout
 
