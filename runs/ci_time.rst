@@ -123,3 +123,9 @@ route, passed in 1,064 s (17 min 44 s).
 Run ci 5 repeated it on commit cee4668, the landing of this record's
 session, with no other run on the machine: ``.ci/run`` in a clean clone with
 an empty home folder passed in 798 s (13 min 18 s).
+
+Run ci 6 repeated it on commit 67ce36f, which adds the router's V1 rule
+check (``make check-router-rules``) to the placed-design checks, on a newly
+booted machine, beside two 8-thread flow runs in their synthesis and
+placement stages: ``.ci/run`` in a clean clone with an empty home folder
+passed in 760 s (12 min 40 s).

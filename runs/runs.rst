@@ -1192,6 +1192,18 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - ci 6
+     - 7
+     - ``.ci/run`` in a clean clone of commit 67ce36f with an empty home
+       folder, beside rebuilds 20 and 21 in synthesis and placement: passed
+       in 760 s
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ci_time.rst
    * - ir tap 1
      - 7
      - the sign-off's drop script run by hand on a copy of rebuild 14
