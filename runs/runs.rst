@@ -1433,6 +1433,49 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild18_19.rst
+   * - rebuild 20
+     - 7
+     - clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 92b2b86 (23 nm
+       between V1 cuts), every stage in one make (3 h 27 min): detailed route
+       0 violations, one ECO round (1,520 nets, 1,845 s, 0 markers);
+       **SIGNOFF PASS**, 28 checks pass, IR VDD 1.63%, VSS 2.86%, clock slew
+       48.4 ps at TT; own checks: insertion 345.7 ps passes, skew 88.8 ps,
+       spread 46.0 ps and SRAM lead 41.5 ps at SS miss
+     - +5.0 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - none
+     - 0 router markers, 0 DRC markers
+     - 8,314.7
+     - rebuild20_21.rst
+   * - rebuild 21
+     - 7
+     - the same of 55f6028 (rebuild 20 with branch synth-repeat's two-process
+       synthesis), side by side (3 h 26 min): one ECO round (1,104 nets,
+       1,892 s, 0 markers); spread 24.1 ps at the clock stage, 46.0 ps final;
+       SIGNOFF FAIL, 27 checks pass, clock slew 71.16 ps at TT on 7 register
+       pins against 60, at a gain-grid leaf gate whose 22 registers spread
+       over 22 x 25 um
+     - +5.0 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - none
+     - 0 router markers, 0 DRC markers
+     - 8,358.9
+     - rebuild20_21.rst
+   * - mutants again
+     - 7
+     - ``signoff run --only mutants`` on rebuild 20's build folder, 4 cores:
+       passes, 29 of 30 caught; mutant 10 (``corrector.even_low[2]`` stuck at
+       1) again a survivor with an empty proof log, where run ci 6 proved it
+       equivalent; equivalent by reasoning
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - rebuild20_21.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.
