@@ -125,3 +125,11 @@ ran beside rebuild 19 and confirmed it on a second placement.
      - 61b8ca9
      - 23 nm
      - cut off before sign-off; 0 pairs on the ECO database (run v1 scan 3)
+   * - rebuild 20
+     - 92b2b86
+     - 23 nm
+     - 0 V1.S.2, drc check passes on 100 of 496 windows (runs/rebuild20_21.rst)
+   * - rebuild 21
+     - 55f6028
+     - 23 nm
+     - 0 V1.S.2, drc check passes on 100 of 496 windows

@@ -11,68 +11,64 @@ configured over AXI4-Lite.
 
 <img src="runs/gauze_pdc_place.png" width="640" alt="placed layout, one colour per unit">
 
-The block is **not signed off**. Release 1.0 is commit 42e0ef1, made with
-open items (runs/release_1_0.rst). Its release run, rebuild 16, a
-clean-checkout `make signoff SIGNOFF_ARGS=--record` of that commit, ran every
-stage in one make (3 h 7 min) and ended in SIGNOFF FAIL with 25 checks
-passed. Every slack item passed (setup +4.8 ps at SS, hold +3.9 ps at FF, both
-modes), but the slack and record checks failed on the pending rows that the
-commit carried from before the run, since nothing failed under them. The open
-items were static IR drop on VDD (3.44% against 3%, at a clock tap at a row
-end beside the gain-grid SRAM) and five V1.S.2 DRC markers on clock tap nets.
-The project's own clock script missed the skew at SS (81.7 ps against 80),
-the register spread (41.1 ps against 25) and the SRAM clock lead (33.6 ps
-against 30); the scan flush, four-state reset, Vt mix and utilization checks
-passed.
+Commit 92b2b86 is **signed off**: rebuild 20, a clean-checkout `make signoff
+SIGNOFF_ARGS=--record` of that commit, ran every stage in one make (3 h 27
+min) and ended in SIGNOFF PASS with 28 checks passed (setup +5.0 ps at SS and
+hold +2.6 ps at FF in both modes, static IR drop VDD 1.63% and VSS 2.86%,
+clock slew 48.4 ps at TT, no DRC marker outside the rules that stock blocks
+break). runs/signoff.csv is its record. Three clock limits of the
+specification that the signoff command does not measure stay **open**: the
+project's clock script gives, on the extracted final database at SS, a skew of
+88.8 ps over registers and macros (limit 80), registers up to 46.0 ps from
+their mean (limit 25) and SRAM clock pins up to 41.5 ps ahead of it (limit
+30), so `make signoff` exits with an error after the sign-off's PASS. Each
+stands in signoff/pending with its cause and at least three recorded tree
+designs. The scan flush, four-state reset, Vt mix, utilization and insertion
+delay (345.7 ps against 350) checks pass. runs/rebuild20_21.rst holds the
+run, and runs/runs.rst every run.
 
-Rebuild 17, the same of commit c045a88, which places the clock taps at the
-power grid's via stacks, passed the static drop on both rails (VDD 1.42%,
-VSS 2.76%) and left one V1.S.2 marker; its clock tree missed the insertion
-target (361.5 ps at SS against 350). Rebuild 18, the same of commit 6858cbb,
-with the routed ECO's round loop, ended in SIGNOFF OPEN: 27 checks passed and
-the one miss, two V1.S.2 markers, stood under the pending row that the commit
-carried (setup +3.6 ps at SS, hold +4.4 ps at FF, VDD 1.63%, VSS 2.86%).
-runs/rebuild16_17.rst and runs/rebuild18_19.rst hold these runs, and
-runs/runs.rst every run.
-
-Each V1.S.2 marker pairs a router V1 on a clock tap net with the V1 that a
-clock gate's own CLK pin carries, 18.4 to 20.6 nm apart corner to corner,
-where the kit's router rules give 18 nm and the deck wants 23 nm. Commit
-61b8ca9 gives the router 23 nm between V1 cuts before every detailed route
-(runs/drc_v1_spacing.rst); two placements routed again with it, and the ECO
-database of rebuild 19, had no V1 pair under 23 nm. Rebuild 19, the first
-full run of that commit, was cut off by the machine's shutdown before its
-sign-off step.
+Release 1.0 is commit 42e0ef1, made with open items before this closure
+(runs/release_1_0.rst); its release run, rebuild 16, ended in SIGNOFF FAIL on
+static IR drop on VDD (3.44%) and five V1.S.2 DRC markers. Placing the clock
+taps at the power grid's VDD via stacks (rebuild 17, commit c045a88) brought
+VDD to 1.42%. Each V1.S.2 marker paired a router V1 on a clock tap net with
+the V1 that a clock gate's own CLK pin carries, 18.4 to 20.6 nm apart corner
+to corner, where the kit's router rules give 18 nm and the deck wants 23 nm;
+commit 61b8ca9 gives the router 23 nm between V1 cuts before every detailed
+route (runs/drc_v1_spacing.rst), and rebuild 20 is its first full run to reach
+sign-off. Rebuild 18 (commit 6858cbb, before the V1 rule) had ended in
+SIGNOFF OPEN on two V1.S.2 markers under the pending row it carried, and
+rebuild 19 (61b8ca9) was cut off by the machine's shutdown before sign-off
+(runs/rebuild18_19.rst).
 
 The table gives the specification's targets against the figures of the
-release run, rebuild 16 of commit 42e0ef1, and, where the flow of main gave
-another, rebuild 17 of commit c045a88.
+signed-off run, rebuild 20 of commit 92b2b86, unless a row names another run.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515; rebuild 16, on the RTL, synthesised and final netlists) |
-| latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
-| setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | -13.6 ps | rebuild 16 (42e0ef1) |
-| setup at SS, routed | 0 | -25.4 ps extracted, +8.0 ps after ECO round 1, +5.1 ps after the recovery (flow); +4.8 ps (sign-off slack check, both modes) | rebuild 16 (42e0ef1) |
-| hold at FF, routed | 0 | -5.2 ps extracted, +3.9 ps after ECO round 1 and after the recovery; +3.9 ps (sign-off, both modes) | rebuild 16 |
-| slew | 320 ps | 0 pins over; worst 302 ps at SS (sign-off electrical check) | rebuild 16 |
-| routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 16 |
-| DRC beyond the rules stock blocks break | none | 5 (V1.S.2, on V1 vias of clock tap nets); 1 in rebuild 17 | rebuild 16 (42e0ef1); rebuild 17 (c045a88) |
-| LVS (metal and vias to every pin) | clean | clean | rebuild 16 |
-| clock insertion delay, latest | at most 350 ps | 331.6 ps at SS, 255.4 ps at FF (scripts/clock_report.tcl, extracted final database); 361.5 ps at SS in rebuild 17 | rebuild 16; rebuild 17 |
-| clock skew | within 80 ps | 81.7 ps at SS, 75.4 ps at FF; 104.9 and 95.3 ps in rebuild 17 | rebuild 16; rebuild 17 |
-| registers from their mean arrival | within 25 ps | 41.1 ps at SS, 43.0 ps at FF; 61.0 and 62.4 ps in rebuild 17 | rebuild 16; rebuild 17 |
-| SRAM clock lead | 0 to 30 ps | 17.1 to 33.6 ps at SS, 21.0 to 32.3 ps at FF; up to 30.8 and 32.1 ps in rebuild 17 | rebuild 16; rebuild 17 |
-| clock slew at register pins, TT | 60 ps | 45.1 ps, 0 of 8,873 pins over (sign-off clocks check; port skew 34.7 ps against 45.45 ps) | rebuild 16 |
-| clk_ctl mean against clk_pix mean | within 30 ps | 2.5 ps at SS, 20.4 ps at FF | rebuild 16 |
-| static IR drop per rail | at most 3% | VDD 3.44% at clk_pix_tap_24, VSS passes (sign-off check); VDD 1.42% and VSS 2.76% in rebuild 17 | rebuild 16; rebuild 17 |
-| power, sustained workload, TT | recorded | 61.55 mW (sign-off power check, final database) | rebuild 16 |
-| SLVT share of placed cells | at most 35% | 29.2% before and 1.6% after the recovery | rebuild 16, scripts/vt_mix.py |
-| RVT share of placed cells | at least 30% | 62.2% before and 93.5% after the recovery | rebuild 16 |
-| standard-cell leakage at TT, sustained workload | recorded | 221.7 uW before, 60.4 uW after the recovery (doc/leakage.rst) | rebuild 16, `make leakage` |
-| starting utilization | 54% | 54.0% (floorplan); cell area 8,194.8 um2 final | rebuild 16 |
-| line and branch coverage | at least 90% | 99.2% and 98.1% | rebuild 16 |
-| cells | about 48,000 | 48,933 (51,650 with buffers and ties) | runs/first_synthesis.rst |
+| throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` (every commit since c6a7515; rebuild 20, on the RTL, synthesised and final netlists) |
+| latency beyond two line periods | at most 64 clocks | 37 | bench `workload`, rebuild 20 |
+| setup at SS (0.63 V, 100 C), 909 ps, placed | met before the tree | +0.7 ps | rebuild 20 (92b2b86) |
+| setup at SS, routed | 0 | -24.7 ps extracted, +5.7 ps after ECO round 1, +5.0 ps after the recovery (flow); +5.0 ps (sign-off slack check, both modes) | rebuild 20 |
+| hold at FF, routed | 0 | -6.8 ps extracted, +2.6 ps after ECO round 1 and after the recovery; +2.6 ps (sign-off, both modes) | rebuild 20 |
+| slew | 320 ps | 0 pins over; worst 303 ps at SS (sign-off electrical check) | rebuild 20 |
+| routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 20 |
+| DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows (sign-off drc check); 5 V1.S.2 in rebuild 16, before the V1 rule | rebuild 20; rebuild 16 (42e0ef1) |
+| LVS (metal and vias to every pin) | clean | clean | rebuild 20 |
+| clock insertion delay, latest | at most 350 ps | 345.7 ps at SS, 260.2 ps at FF (scripts/clock_report.tcl, extracted final database) | rebuild 20 |
+| clock skew | within 80 ps | **88.8 ps at SS (open)**, 78.3 ps at FF; best 81.7 ps at SS | rebuild 20; rebuild 16 |
+| registers from their mean arrival | within 25 ps | **46.0 ps at SS (open)**, 40.3 ps at FF; best 41.1 ps at SS | rebuild 20; rebuild 16 |
+| SRAM clock lead | 0 to 30 ps | **18.0 to 41.5 ps at SS (open)**, 17.0 to 36.6 ps at FF; best 30.8 ps at SS | rebuild 20; rebuild 17 (c045a88) |
+| clock slew at register pins, TT | 60 ps | 48.4 ps, 0 of 8,873 pins over (sign-off clocks check; port skew 44.1 ps against 45.45 ps) | rebuild 20 |
+| clk_ctl mean against clk_pix mean | within 30 ps | 8.5 ps at SS, 24.0 ps at FF | rebuild 20 |
+| static IR drop per rail | at most 3% | VDD 1.63% at clk_pix_tap_41, VSS 2.86% at clk_pix_tap_23 (sign-off ir check) | rebuild 20 |
+| power, sustained workload, TT | recorded | 62.76 mW (sign-off power check, final database) | rebuild 20 |
+| SLVT share of placed cells | at most 35% | 29.0% before the recovery (flow) and 1.8% after it (scripts/vt_mix.py) | rebuild 20 |
+| RVT share of placed cells | at least 30% | 62.3% before and 92.8% after the recovery | rebuild 20 |
+| standard-cell leakage at TT, sustained workload | recorded | 221.7 uW before, 60.4 uW after the recovery (doc/leakage.rst); the flow's Liberty figure in rebuild 20, 302.1 and 89.2 uW | rebuild 16, `make leakage`; rebuild 20 |
+| starting utilization | 54% | 54.0% (floorplan); cell area 8,314.7 um2 final | rebuild 20 |
+| line and branch coverage | at least 90% | 99.2% and 98.1% | rebuild 20 |
+| cells | about 48,000 | 48,699 logic cells (51,650 with buffers and ties) | rebuild 20 |
 
 The clock figures of the project's script and of the sign-off clocks check
 differ by design. scripts/clock_report.tcl takes the late arrival, with the
@@ -87,6 +83,9 @@ measure.
 ## Status
 
 Closed:
+- sign-off: one uninterrupted `make signoff SIGNOFF_ARGS=--record` of commit
+  92b2b86 from a clean checkout (rebuild 20) gave SIGNOFF PASS, 28 checks
+  passed; runs/signoff.csv is its record
 - specification, interface document, integration notes and review table (doc/)
 - bit-exact reference model with its self-test (model/)
 - full RTL at `DISPARITY_CANDIDATES` = 7, chosen by the first synthesis, and
@@ -94,89 +93,99 @@ Closed:
   303.4 x 153.4 um, die 307.7 x 157.7 um (doc/specification.rst, section 8.1)
 - self-checking testbench: all twelve runs pass on the RTL, the synthesised
   and the final netlist; line and branch coverage and mutants pass (rebuild
-  16)
+  20)
 - constraints by mode; the clocks, sdc, constrained, exceptions, corners and
-  parasitics checks pass on the routed design in both modes (rebuild 16)
+  parasitics checks pass on the routed design in both modes (rebuild 20)
 - the final netlist, with its cloned clock gates, enable trees and scan
   chains, proved equal to the synthesised one (equiv, rtl, structure,
-  crossings, rebuild 16)
+  crossings, rebuild 20)
 - setup and hold after the routed ECO and the threshold-voltage recovery:
-  every slack item of the sign-off passes, +4.8 ps at SS and +3.9 ps at FF
-  (rebuild 16). The ECO and the recovery read the parasitics before the SDC,
-  as the sign-off does (run sdc order 1); the former gauze_pdc:slack row is
-  removed
-- one uninterrupted `make signoff SIGNOFF_ARGS=--record` of one commit:
-  rebuilds 16 (42e0ef1) and 17 (c045a88) ran every stage; runs/signoff.csv
-  is rebuild 16's record, the release's; the former gauze_pdc:record row is
-  removed
-- release 1.0 (commit 42e0ef1, not signed off; runs/release_1_0.rst)
+  every slack item of the sign-off passes, +5.0 ps at SS and +2.6 ps at FF
+  (rebuild 20). The ECO and the recovery read the parasitics before the SDC,
+  as the sign-off does (run sdc order 1)
+- DRC: the V1.S.2 markers of rebuilds 16 to 18 came from 18 nm between V1
+  cuts in the kit's router rules against the deck's 23 nm; with 23 nm given to
+  the router (commit 61b8ca9, `make check-router-rules`), rebuild 20 passes
+  the drc check with no marker outside the rules that stock blocks break
+- static IR drop: VDD 1.63% and VSS 2.86% (rebuild 20), with the clock taps at
+  the power grid's VDD via stacks
 - clock slew at the register pins and port skew: the sign-off clocks check
-  passes (45.1 ps at TT, port skew 34.7 ps, rebuild 16)
-- slew and capacitance: no pin over after one routed ECO round (rebuild 16).
+  passes (48.4 ps at TT, port skew 44.1 ps against 45.45 ps, rebuild 20)
+- clock insertion delay: 345.7 ps at SS against 350 on the extracted final
+  database (rebuild 20; 361.5 ps in rebuild 17, whose row is removed)
+- slew and capacitance: no pin over after one routed ECO round (rebuild 20).
   The routed ECO also buffers, half way from its driver, any load still over
   the limit on the extracted parasitics (flow/lib/eco_slew.tcl, `make
   check-eco-slew` for its report parser), and stops when a round repeats the
   last
-- clock insertion delay in the release: 331.6 ps at SS on the extracted
-  final database (rebuild 16); rebuild 17 misses it (open, below)
 - routed ECO: each extraction runs in a session of its own, and a round
   reroutes only the nets that repair changed (runs/eco_reroute.rst); on
-  rebuild 16 one round took -25.4 ps, -5.2 ps and 8 slew misses to +8.0 ps,
-  +3.9 ps and none with 0 markers
+  rebuild 20 one round took -24.7 ps, -6.8 ps and 3 slew misses to +5.7 ps,
+  +2.6 ps and none, routing 1,520 nets in 1,845 s with 0 markers
 - the threshold-voltage recovery (flow/vt_recovery.tcl) in make's chain: on
-  rebuild 16 it raised 19,687 cells with no wire changed (SLVT 29.2% to 1.6%,
-  RVT 62.2% to 93.5%), shift-mode hold kept at every endpoint; the leakage
+  rebuild 20 it raised 19,631 cells with no wire changed (SLVT 29.0% to 1.8%,
+  RVT 62.3% to 92.8%), shift-mode hold kept at every endpoint; the leakage
   record (doc/leakage.rst) holds rebuild 16's figures
 - the project's own checks: four-state reset, scan flush of all eight chains,
-  Vt mix and utilization pass (rebuild 16)
-- layout pictures by make targets, from rebuild 16: placement by unit,
+  Vt mix and utilization pass (rebuild 20)
+- release 1.0 (commit 42e0ef1, not signed off; runs/release_1_0.rst)
+- layout pictures by make targets, from rebuild 20: placement by unit,
   routing without power and fill, and the clock tree (runs/runs.rst,
   section 2)
 
-Open (signoff/pending lists each miss of main's flow, rebuild 17, with its
-figure and attempts):
-- DRC: V1.S.2 markers on clock tap nets (5 in rebuild 16, 1 in rebuild 17,
-  2 in rebuild 18) come from 18 nm between V1 cuts in the router's rules; the
-  router now keeps 23 nm (commit 61b8ca9), not yet in a full run that
-  reached sign-off
-- the clock tree: with its buffers at the via stacks (rebuild 17) the latest
-  register pin is 361.5 ps at SS against 350 (clock_insertion), the skew
-  104.9 ps against 80 and the register spread 61.0 ps against 25
-  (clock_skew), against 331.6, 81.7 and 41.1 ps without the move (rebuild
-  16). In rebuild 17 the 15 latest register pins all hang on one leaf gate
-  whose 24 registers spread over 26 x 29 um (run late 1); whether the move or
-  the placement caused that was not found, since the two runs' netlists
-  differ too
-- SRAM clock lead: up to 32.1 ps against 30 (clock_sram_early)
-- static IR drop: passes with the taps at the VDD stacks (rebuild 17), but
-  VSS, whose stacks sit 5.4 um away, is now at 2.76% against 3%; the release
-  misses it on VDD (3.44%)
+Open (signoff/pending lists each miss of the project's own checks in rebuild
+20, with its figure, cause and attempts):
+- clock skew and register spread (clock_skew): 88.8 ps at SS against 80 and
+  46.0 ps against 25 on the extracted final database of rebuild 20; the best
+  figures were 81.7 ps and 41.1 ps (rebuild 16). A clock-gate clone drives its
+  enable group wherever the placer put its registers, up to 24 registers over
+  26 x 29 um (run late 1), and routing adds 13 to 22 ps of spread after the
+  clock stage (rebuilds 20 and 21). Five tree designs were run: designed tree
+  (rebuild 13), balanced tree (14), balanced tree with 52 ps leaf drivers
+  (16), the same with the tree's buffers at the VDD via stacks (17, 18, 20).
+  The figures move with the netlist that synthesis hands the placer: up to
+  15 ps of latest insertion and 10 ps of spread between clean runs of one flow
+- SRAM clock lead (clock_sram_early): 41.5 ps at SS against 30 (rebuild 20),
+  best 30.8 ps at SS and 32.1 ps at FF (rebuild 17); the cause was not
+  isolated, and the lead is taken from the register mean, which moves with the
+  late enable groups
+- synthesis does not repeat: the passes after ABC in one Yosys process put
+  the buffers between the line buffer's copy-slot aliases in another order
+  from run to run, so the instance names and the placement differ between
+  clean runs (runs/rebuild18_19.rst, section 3). Running those passes in a
+  second process gives one netlist, on two machines (branch synth-repeat), but
+  its full run, rebuild 21, failed the sign-off clock slew at TT (71.16 ps
+  against 60 at one gain-grid leaf gate whose 22 registers spread over
+  22 x 25 um), so the branch is not on main
+- the leaf clock gates are not sized for their group's spread: rebuild 21's
+  slew miss shows that a placement can put a group far enough from its gate
+  to break the 60 ps clock slew, which the flow does not repair
+- VSS drop is 2.86% against 3% (rebuild 20), at a tap whose VSS stack sits
+  5.4 um away: a thin margin
+- the mutants check of rebuild 20 lists mutant 10 (`corrector.even_low[2]`
+  stuck at 1) as a survivor, because the command's proof of it gave an empty
+  log on that build; run ci 6 proved it equivalent, and it is equivalent by
+  reasoning (runs/rebuild20_21.rst, section 6), so no test can catch it and
+  none was added
 - the routed ECO's detailed route: in rebuilds 15 and 17 it stopped with
   DRT-1231 on a scan-enable pin of a gain-grid flop that the round had not
   touched; the cause of the stop was not found. The flow runs another round,
   in a session of its own, while markers are left, and routes every wire
-  again after a second stop (commit 71938c9). Rebuild 18 needed one round and
-  rebuild 19 two, each ending with 0 markers and no stop, so the fall-backs
-  have run only against stand-ins (`make check-eco-route`, `make
-  check-eco-rounds`)
-- a commit's pending rows must be exactly the misses of its own run, so the
-  rows written before a run can fail it (rebuilds 16 and 17)
-- synthesis does not repeat: the passes after ABC in one Yosys process put
-  the buffers between the line buffer's copy-slot aliases in another order
-  from run to run, so the instance names and the placement differ between
-  clean runs, and the clock figures move with them by up to 15 ps of latest
-  insertion (runs/rebuild18_19.rst, section 2). Running those passes in a
-  second process gave one netlist in four runs (branch synth-repeat), not yet
-  on main
+  again after a second stop (commit 71938c9). Rebuilds 18 to 21 each ended
+  their rounds with 0 markers and no stop, so the fall-backs have run only
+  against stand-ins (`make check-eco-route`, `make check-eco-rounds`)
+- the sign-off drc check reads 100 of the die's 496 windows a run
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
   constraint
 
-Figures in this README come from commit 42e0ef1 (rebuild 16, the release
-run) unless they name another run: c045a88 (rebuild 17), 6858cbb (rebuild
-18), 61b8ca9 (rebuild 19 and runs v1 rule 1 and 2), and eb2a942, 297563d and
-cee4668 (CI time); the README itself is of the commit that holds it.
+Figures in this README come from commit 92b2b86 (rebuild 20, the signed-off
+run) unless they name another run: 42e0ef1 (rebuild 16, the release run),
+c045a88 (rebuild 17), 6858cbb (rebuild 18), 61b8ca9 (rebuild 19 and runs v1
+rule 1 and 2), 55f6028 (rebuild 21, branch synth-repeat-run), and eb2a942,
+297563d, cee4668 and 67ce36f (CI time); the README itself is of the commit
+that holds it.
 
 ## Layout
 
@@ -211,19 +220,23 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the four-state reset check beside the flow through placement with its stop
 conditions, and then the floorplan check, the scan flush, the Vt mix, the
 utilization check, the routed ECO's slew-report parser on its good and bad
-cases, the ECO route's retry and round loop against stand-ins and `signoff
-run --early` on the placed database side by side (runs/ci_time.rst). The parallel order took 938 s from a clean clone of
+cases, the ECO route's retry and round loop against stand-ins, the router's V1
+rule and `signoff run --early` on the placed database side by side
+(runs/ci_time.rst). The parallel order took 938 s from a clean clone of
 commit 834a658 with an empty build folder, run at low priority beside an
 8-thread flow run, and CI took 924 s on the landing of commit a0643dc. `.ci/run`
 with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
 other run on the machine, 1,064 s from a clean clone of commit 297563d at
-the lowest priority beside two flow runs (run ci 4), and 798 s from a clean
-clone of commit cee4668 alone (run ci 5). `make place` runs the flow to
+the lowest priority beside two flow runs (run ci 4), 798 s from a clean
+clone of commit cee4668 alone (run ci 5), and 760 s from a clean clone of
+commit 67ce36f beside two flow runs on a newly booted machine (run ci 6). `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
-checks; it took 3 h 7 min on 8 threads in rebuild 16, beside another
-8-thread run. `make leakage RUN=NAME` runs
+checks; it took 3 h 27 min on 8 threads in rebuild 20, beside another
+8-thread run. It exits with an error while any of the project's own checks
+misses, as the clock script does in rebuild 20, after the sign-off's own
+verdict. `make leakage RUN=NAME` runs
 the power check before and after the recovery and writes the tables of the
 leakage record. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv.
