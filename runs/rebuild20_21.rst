@@ -110,7 +110,16 @@ Rebuild 21's tree met the spread at its clock stage (rebuild 16's gave
 grid's leaf gate ``node_buffer[0].entry[14].entry_gate.gate``, an ICGx8DC
 whose 22 registers lie over 22 x 25 um (x 185.6 to 207.3 um, y 18.1 to
 43.2 um), read off its final database; rebuild 17's late group (run late 1)
-was of the same kind. Neither run changed the tree's design: these are
+was of the same kind. The flow's own figures (flow/lib/clocks.tcl, which the clock stage and the
+final stage write) show where the SRAM lead comes from. At SS in rebuild 20
+the register mean is 278.8 ps at the clock stage and 278.0 ps on the final
+database, while the SRAM lead grows from 18.7 ps to 32.4 ps (the script, with
+its 5% late derate on every pin, reads 41.5 ps): the SRAM branches arrive
+about 14 ps earlier on routed wires than on the clock stage's estimate, and
+nothing balances the tree again after routing. The spread grows from 32.8 ps
+to 44.1 ps in the same figures.
+
+Neither run changed the tree's design: these are
 rebuild 16's tree with the buffers at the VDD via stacks, on two placements.
 
 4 Sign-off

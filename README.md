@@ -146,9 +146,11 @@ Open (signoff/pending lists each miss of the project's own checks in rebuild
   The figures move with the netlist that synthesis hands the placer: up to
   15 ps of latest insertion and 10 ps of spread between clean runs of one flow
 - SRAM clock lead (clock_sram_early): 41.5 ps at SS against 30 (rebuild 20),
-  best 30.8 ps at SS and 32.1 ps at FF (rebuild 17); the cause was not
-  isolated, and the lead is taken from the register mean, which moves with the
-  late enable groups
+  best 30.8 ps at SS and 32.1 ps at FF (rebuild 17). The tree is balanced at
+  the clock stage on estimated wires; on routed wires the SRAM branches arrive
+  earlier while the register mean stays put (the flow's figures at SS in
+  rebuild 20: mean 278.8 ps at the clock stage and 278.0 ps final, lead
+  18.7 ps and 32.4 ps)
 - synthesis does not repeat: the passes after ABC in one Yosys process put
   the buffers between the line buffer's copy-slot aliases in another order
   from run to run, so the instance names and the placement differ between
