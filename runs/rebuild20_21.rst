@@ -148,6 +148,12 @@ Setup +5.0 ps at SS and hold +2.6 ps at FF, both modes; power 62.76 mW at TT
 on the workload; cell area 8,314.7 um2; 0 DRC markers outside the rules that
 stock blocks break. runs/signoff.csv is this run's record.
 
+Run drc seeds drew other windows on rebuild 20's final layout with
+``signoff run --only drc --seed 11`` and ``--seed 12``, 4 cores each, side by
+side (2,239 s and 2,211 s): both passed, with no marker outside the rules that
+stock blocks break. The three draws together read 292 different windows of the
+496 (300 window clips, 292 different by their md5 sums).
+
 Rebuild 21 ended in SIGNOFF FAIL, 27 checks passed, on the clock slew at TT:
 
 ::

@@ -1476,6 +1476,19 @@ standard-cell area without taps and macros.
      - none
      - none
      - rebuild20_21.rst
+   * - drc seeds
+     - 7
+     - ``signoff run --only drc`` with seeds 11 and 12 on rebuild 20's final
+       layout, 4 cores each: both pass; with the sign-off's own draw, 292 of
+       the die's 496 windows read, no judged marker
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 0 DRC markers
+     - none
+     - rebuild20_21.rst
 
 The flow's own stop conditions were each seen to fail once on a bad input, as
 recorded in flow_checks.rst.

@@ -53,7 +53,7 @@ signed-off run, rebuild 20 of commit 92b2b86, unless a row names another run.
 | hold at FF, routed | 0 | -6.8 ps extracted, +2.6 ps after ECO round 1 and after the recovery; +2.6 ps (sign-off, both modes) | rebuild 20 |
 | slew | 320 ps | 0 pins over; worst 303 ps at SS (sign-off electrical check) | rebuild 20 |
 | routing | no marker | 0 after routing and after ECO round 1; sign-off routing check passes | rebuild 20 |
-| DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows (sign-off drc check); 5 V1.S.2 in rebuild 16, before the V1 rule | rebuild 20; rebuild 16 (42e0ef1) |
+| DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows (sign-off drc check), and 0 on 292 of the 496 windows with two more draws (run drc seeds); 5 V1.S.2 in rebuild 16, before the V1 rule | rebuild 20; rebuild 16 (42e0ef1) |
 | LVS (metal and vias to every pin) | clean | clean | rebuild 20 |
 | clock insertion delay, latest | at most 350 ps | 345.7 ps at SS, 260.2 ps at FF (scripts/clock_report.tcl, extracted final database) | rebuild 20 |
 | clock skew | within 80 ps | **88.8 ps at SS (open)**, 78.3 ps at FF; best 81.7 ps at SS | rebuild 20; rebuild 16 |
@@ -176,7 +176,9 @@ Open (signoff/pending lists each miss of the project's own checks in rebuild
   again after a second stop (commit 71938c9). Rebuilds 18 to 21 each ended
   their rounds with 0 markers and no stop, so the fall-backs have run only
   against stand-ins (`make check-eco-route`, `make check-eco-rounds`)
-- the sign-off drc check reads 100 of the die's 496 windows a run
+- the sign-off drc check reads 100 of the die's 496 windows a run; with two
+  more draws on rebuild 20 (run drc seeds), 292 windows were read, and 204
+  were not
 - the placer puts the disparity unit in the west half and the gain grid in the
   south-east, where section 8.3 of the specification plans the disparity
   trees in the east half; the unit regions are not held by any placement
