@@ -11,12 +11,13 @@ configured over AXI4-Lite.
 
 <img src="runs/gauze_pdc_place.png" width="640" alt="placed layout, one colour per unit">
 
-Commit 92b2b86 is **signed off**: rebuild 20, a clean-checkout `make signoff
+Commit 92b2b86 is **signed off** by the signoff command, with three of the
+project's own clock limits open: rebuild 20, a clean-checkout `make signoff
 SIGNOFF_ARGS=--record` of that commit, ran every stage in one make (3 h 27
 min) and ended in SIGNOFF PASS with 28 checks passed (setup +5.0 ps at SS and
 hold +2.6 ps at FF in both modes, static IR drop VDD 1.63% and VSS 2.86%,
 clock slew 48.4 ps at TT, no DRC marker outside the rules that stock blocks
-break). runs/signoff.csv is its record. Three clock limits of the
+break). runs/signoff.csv is its record. The three clock limits of the
 specification that the signoff command does not measure stay **open**: the
 project's clock script gives, on the extracted final database at SS, a skew of
 88.8 ps over registers and macros (limit 80), registers up to 46.0 ps from
