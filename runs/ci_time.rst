@@ -129,3 +129,7 @@ check (``make check-router-rules``) to the placed-design checks, on a newly
 booted machine, beside two 8-thread flow runs in their synthesis and
 placement stages: ``.ci/run`` in a clean clone with an empty home folder
 passed in 760 s (12 min 40 s).
+
+Run ci 7 repeated it on commit 841babe, the records of rebuild 20, with no
+other run on the machine: ``.ci/run`` in a clean clone with an empty home
+folder passed in 960 s (16 min 0 s).

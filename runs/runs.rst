@@ -1204,6 +1204,17 @@ standard-cell area without taps and macros.
      - none
      - none
      - ci_time.rst
+   * - ci 7
+     - 7
+     - ``.ci/run`` in a clean clone of commit 841babe with an empty home
+       folder, alone on the machine: passed in 960 s
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - ci_time.rst
    * - ir tap 1
      - 7
      - the sign-off's drop script run by hand on a copy of rebuild 14

@@ -189,7 +189,7 @@ Figures in this README come from commit 92b2b86 (rebuild 20, the signed-off
 run) unless they name another run: 42e0ef1 (rebuild 16, the release run),
 c045a88 (rebuild 17), 6858cbb (rebuild 18), 61b8ca9 (rebuild 19 and runs v1
 rule 1 and 2), 55f6028 (rebuild 21, branch synth-repeat-run), and eb2a942,
-297563d, cee4668 and 67ce36f (CI time); the README itself is of the commit
+297563d, cee4668, 67ce36f and 841babe (CI time); the README itself is of the commit
 that holds it.
 
 ## Layout
@@ -233,8 +233,9 @@ commit 834a658 with an empty build folder, run at low priority beside an
 with an empty HOME took 857 s from a clean clone of commit eb2a942, with no
 other run on the machine, 1,064 s from a clean clone of commit 297563d at
 the lowest priority beside two flow runs (run ci 4), 798 s from a clean
-clone of commit cee4668 alone (run ci 5), and 760 s from a clean clone of
-commit 67ce36f beside two flow runs on a newly booted machine (run ci 6). `make place` runs the flow to
+clone of commit cee4668 alone (run ci 5), 760 s from a clean clone of
+commit 67ce36f beside two flow runs on a newly booted machine (run ci 6), and
+960 s from a clean clone of commit 841babe alone (run ci 7). `make place` runs the flow to
 placement, and `make signoff` is the full rebuild (clock tree, routing, ECO,
 threshold-voltage recovery, extraction, GDS and the views: GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and SDC), `signoff run` and the project's own
