@@ -28,14 +28,22 @@ set ::clock_tree_built 1
 set_kit_rc
 set block [ord::get_db_block]
 
-# Targets, as the clock stage sets them
-set tap_tolerance   3.0
+# Aims inside the specification's clock budgets (registers within 25 ps
+# of their mean, SRAM clock pins 0 to 30 ps ahead of it, at SS and FF).
+# A routed result came within 6 ps of the prediction for 38 of 40 trims
+# in run balance 1, so the aims keep 5 to 7 ps from each budget. Only a
+# driver whose own figure lies outside its aim is tried, and a size is
+# kept only if it gains least_gain ps at the worse corner, so that few
+# nets are routed again.
+set register_aim    18.0
 set sram_early_low  5.0
 set sram_early_high 25.0
 set sram_centre     15.0
 set tap_slew        80.0
 set sram_pin_slew   60.0
-set least_gain      1.0
+set least_gain      3.0
+# Register clock pins keep 60 ps at TT, about 69 ps at SS
+set register_slew   69.0
 
 # ----------------------------------------------------------------------
 # Tree
@@ -68,6 +76,7 @@ proc find_tree {} {
         dict set is_register $pin 1
     }
     set ::tap_pins {}
+    set ::leaf_pins {}
     set ::branch_pins {}
     set placed 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -87,6 +96,7 @@ proc find_tree {} {
                 foreach iterm [net_loads [$output getNet]] {
                     if {[dict exists $is_register [pin_name $iterm]]} {
                         lappend pins [pin_name $iterm]
+                        dict lappend ::leaf_pins $leaf [pin_name $iterm]
                     }
                 }
             }
@@ -159,8 +169,8 @@ proc window {pins} {
 }
 
 # Figures of the whole tree as a dict: mean, spread, skew, lead_most,
-# lead_least (corner -> ps), taps (tap -> corner -> {mean low high})
-# and branches (last buffer -> corner -> lead)
+# lead_least (corner -> ps), taps and leaves (tap or leaf driver ->
+# corner -> {mean low high}) and branches (last buffer -> corner -> lead)
 proc measure_tree {} {
     sta::worst_slack_cmd max
     set figures {}
@@ -178,6 +188,12 @@ proc measure_tree {} {
             dict set figures taps $tap $corner [list [expr {$sum / $count}] $earliest $latest]
         }
         incr total [llength $pins]
+    }
+    dict for {leaf pins} $::leaf_pins {
+        dict for {corner values} [window $pins] {
+            lassign $values sum count earliest latest
+            dict set figures leaves $leaf $corner [list [expr {$sum / $count}] $earliest $latest]
+        }
     }
     foreach corner $::corners {
         set mean [expr {[dict get $sums $corner] / $total}]
@@ -214,6 +230,16 @@ proc log_tree {id label figures} {
         [corner_values [dict get $figures lead_most]]]
 }
 
+# Worst distance of a window {mean low high} from MEAN, positive where
+# the late end is the further
+proc signed_distance {values mean} {
+    lassign $values tap_mean low high
+    if {$high - $mean >= $mean - $low} {
+        return [expr {$high - $mean}]
+    }
+    return [expr {$low - $mean}]
+}
+
 proc read_sdc_after_parasitics {} {
     read_checked_sdc constraints/$::design.func.sdc
 }
@@ -242,6 +268,11 @@ if {$step eq "measure"} {
         dict set taps_by_name [$tap getName] $values
     }
     dict set figures taps $taps_by_name
+    set leaves_by_name {}
+    dict for {leaf values} [dict get $figures leaves] {
+        dict set leaves_by_name [$leaf getName] $values
+    }
+    dict set figures leaves $leaves_by_name
     set branches_by_name {}
     dict for {last values} [dict get $figures branches] {
         dict set branches_by_name [$last getName] $values
@@ -265,27 +296,30 @@ if {$step eq "measure"} {
     close $channel
     set report [open $::env(BALANCE_REPORT) w]
     puts $report "Clock balance of $::env(BALANCE_IN) on routed and extracted wires"
-    puts $report "Late arrivals of the rising edge with the SDC's derates (ps). Tap figures"
-    puts $report "are the mean of the registers behind the tap less the register mean,"
-    puts $report "branch figures the lead of the macro clock pin on the register mean."
+    puts $report "Late arrivals of the rising edge with the SDC's derates (ps). Tap and"
+    puts $report "leaf figures are the worst distance of the registers behind the tap or"
+    puts $report "leaf driver from the register mean, signed by its side (late positive);"
+    puts $report "a delay trim is a delay cell put at a tap's input and shows that tap's"
+    puts $report "figure; branch figures are the lead of the macro clock pin on the"
+    puts $report "register mean."
     puts $report ""
-    puts $report [format "%-26s %-22s %-22s %9s %9s %9s %9s %9s %9s" trim "size before" "size after" \
+    puts $report [format "%-36s %-6s %-22s %-22s %9s %9s %9s %9s %9s %9s" trim kind "size before" "size after" \
         "SS before" "SS pred" "SS after" "FF before" "FF pred" "FF after"]
     foreach trim $trims {
-        lassign $trim name kind master_before master_after predicted
-        set key [expr {$kind eq "tap" ? "taps" : "branches"}]
+        lassign $trim name kind master_before master_after predicted subject
+        set key [dict get {tap taps delay taps leaf leaves branch branches} $kind]
         set values {}
         foreach corner $corners {
             foreach figure [list $before $figures] {
-                set value [dict get $figure $key $name $corner]
-                if {$kind eq "tap"} {
-                    set value [expr {[lindex $value 0] - [dict get $figure mean $corner]}]
+                set value [dict get $figure $key $subject $corner]
+                if {$kind ne "branch"} {
+                    set value [signed_distance $value [dict get $figure mean $corner]]
                 }
                 lappend values $value
             }
         }
         lassign $values ss_before ss_after ff_before ff_after
-        set line [format "%-26s %-22s %-22s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $master_before $master_after \
+        set line [format "%-36s %-6s %-22s %-22s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $kind $master_before $master_after \
             $ss_before [dict get $predicted SS] $ss_after $ff_before [dict get $predicted FF] $ff_after]
         puts $report $line
         utl::info FLW 124 "trim $line"
@@ -348,23 +382,49 @@ proc swap {inst master_name} {
     $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
 
-# Worst distance at any corner of the registers behind TAP from the
-# register mean, once the tap mean moves the common mean by its share.
-# Returns {cost slew mean-offsets}.
-proc tap_cost {tap mean} {
-    set pins [dict get $::tap_pins $tap]
+# Worst distance at any corner of the registers behind TAP (or any
+# driver that PINS_OF gives pins for) from the register mean, once the
+# driver's mean moves the common mean by its share. Returns {cost slew
+# signed-distances}, the slew at the driver's output.
+proc window_cost {pins mean old_means} {
     set share [expr {[llength $pins] / double([llength $::registers])}]
     set cost 0.0
-    set offsets {}
+    set distances {}
     dict for {corner values} [window $pins] {
         lassign $values sum count low high
-        set tap_mean [expr {$sum / $count}]
-        set old_tap_mean [lindex [dict get $::figures taps $tap $corner] 0]
-        set common [expr {[dict get $mean $corner] + $share * ($tap_mean - $old_tap_mean)}]
+        set driver_mean [expr {$sum / $count}]
+        set common [expr {[dict get $mean $corner] + $share * ($driver_mean - [dict get $old_means $corner])}]
         set cost [expr {max($cost, $common - $low, $high - $common)}]
-        dict set offsets $corner [expr {$tap_mean - $common}]
+        dict set distances $corner [signed_distance [list $driver_mean $low $high] $common]
     }
-    return [list $cost [slew_at [pin_name [$tap findITerm Y]]] $offsets]
+    return [list $cost $distances]
+}
+
+proc old_means {key inst} {
+    return [dict map {corner values} [dict get $::figures $key $inst] {lindex $values 0}]
+}
+
+proc tap_cost {tap mean} {
+    lassign [window_cost [dict get $::tap_pins $tap] $mean [old_means taps $tap]] cost distances
+    return [list $cost [slew_at [pin_name [$tap findITerm Y]]] $distances]
+}
+
+# A leaf driver is held by the slowest slew at its register clock pins
+proc leaf_cost {leaf mean} {
+    set pins [dict get $::leaf_pins $leaf]
+    lassign [window_cost $pins $mean [old_means leaves $leaf]] cost distances
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {max($slew, [slew_at $pin])}]
+    }
+    return [list $cost $slew $distances]
+}
+
+# A delay cell is judged by the registers of the tap that it drives
+proc delay_cost {delay mean} {
+    set tap [dict get $::delay_taps $delay]
+    lassign [window_cost [dict get $::tap_pins $tap] $mean [old_means taps $tap]] cost distances
+    return [list $cost [slew_at [pin_name [$delay findITerm Y]]] $distances]
 }
 
 # Worst distance of the lead from the middle of the window at any corner
@@ -382,33 +442,70 @@ proc branch_cost {last mean} {
 
 # Tries every size of SIZES on INST with the swap in place, and keeps the
 # one of least cost within the slew limit, if it gains at least
-# least_gain ps at the worse corner. Returns the trim or nothing.
-proc trim {inst kind sizes cost_proc slew_limit mean} {
+# least_gain ps at the worse corner. With BASE_COST, the present size is
+# not a choice (a cell just put in) and the cost to beat is BASE_COST.
+# Returns the trim or nothing.
+proc trim {inst kind sizes cost_proc slew_limit mean {base_cost ""}} {
     set present [[$inst getMaster] getName]
     lassign [$cost_proc $inst $mean] present_cost present_slew present_values
+    set limit [expr {max($slew_limit, $present_slew)}]
+    if {$base_cost ne ""} {
+        set limit $slew_limit
+        set present_cost $base_cost
+    }
     set best $present
     set best_cost $present_cost
     set best_values $present_values
-    set limit [expr {max($slew_limit, $present_slew)}]
+    set found 0
     foreach master_name $sizes {
-        if {$master_name eq $present} {
+        if {$master_name eq $present && $base_cost eq ""} {
             continue
         }
         swap $inst $master_name
         lassign [$cost_proc $inst $mean] cost slew values
-        if {$slew <= $limit && $cost < $best_cost - $::least_gain} {
+        if {$slew <= $limit && $cost < $best_cost - ($found ? 0.0 : $::least_gain)} {
             set best $master_name
             set best_cost $cost
             set best_values $values
+            set found 1
         }
     }
     swap $inst $best
-    if {$best eq $present} {
+    if {!$found} {
         return {}
     }
     utl::info FLW 126 [format "%s %s: %s to %s, worst distance %.1f to %.1f ps, predicted %s" $kind [$inst getName] \
         $present $best $present_cost $best_cost [corner_values $best_values]]
     return [list [$inst getName] $kind $present $best $best_values]
+}
+
+# Present cost of each driver under KEY (taps or leaves), furthest
+# first, of those outside the aim
+proc outside_aim {key} {
+    set order {}
+    dict for {inst by_corner} [dict get $::figures $key] {
+        set cost 0.0
+        dict for {corner values} $by_corner {
+            lassign $values driver_mean low high
+            set mean [dict get $::figures mean $corner]
+            set cost [expr {max($cost, $mean - $low, $high - $mean)}]
+        }
+        if {$cost > $::register_aim} {
+            lappend order [list $inst $cost]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $order]
+}
+
+# Moves MEAN by the share of the registers behind PINS, from their mean
+# in the figures (OLD) to their present mean
+proc shift_mean {mean pins old} {
+    set share [expr {[llength $pins] / double([llength $::registers])}]
+    dict for {corner values} [window $pins] {
+        lassign $values sum count
+        dict set mean $corner [expr {[dict get $mean $corner] + $share * ($sum / $count - [dict get $old $corner])}]
+    }
+    return $mean
 }
 
 remove_fillers
@@ -425,47 +522,125 @@ set present_masters {}
 dict for {tap pins} $tap_pins {
     dict set present_masters $tap [[$tap getMaster] getName]
 }
+dict for {leaf pins} $leaf_pins {
+    dict set present_masters $leaf [[$leaf getMaster] getName]
+}
 set tap_trims {}
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set order {}
-    dict for {tap by_corner} [dict get $figures taps] {
-        set offset 0.0
-        dict for {corner values} $by_corner {
-            set offset [expr {max($offset, abs([lindex $values 0] - [dict get $figures mean $corner]))}]
-        }
-        if {$offset > $tap_tolerance} {
-            lappend order [list $tap $offset]
-        }
-    }
     set mean [dict get $figures mean]
-    foreach entry [lsort -real -decreasing -index 1 $order] {
+    foreach entry [outside_aim taps] {
         set tap [lindex $entry 0]
         set result [trim $tap tap $tap_sizes tap_cost $tap_slew $mean]
         if {[llength $result]} {
-            dict set tap_trims $tap $result
-            set pins [dict get $tap_pins $tap]
-            set share [expr {[llength $pins] / double([llength $registers])}]
-            dict for {corner values} [window $pins] {
-                lassign $values sum count
-                set old [lindex [dict get $figures taps $tap $corner] 0]
-                dict set mean $corner [expr {[dict get $mean $corner] + $share * ($sum / $count - $old)}]
-            }
+            dict set tap_trims $tap [concat $result [list [$tap getName]]]
+            set mean [shift_mean $mean [dict get $tap_pins $tap] [old_means taps $tap]]
         }
     }
     set figures [measure_tree]
     log_tree 137 "after tap pass $pass, predicted" $figures
 }
 
-# A tap trimmed twice is reported once, from its size before the stage
-set trims {}
-dict for {tap result} $tap_trims {
-    set present [dict get $present_masters $tap]
-    if {[[$tap getMaster] getName] ne $present} {
-        lappend trims [lreplace $result 2 2 $present]
+# A tap whose registers still arrive early beyond the aim in its
+# slowest usable size gets a delay cell at its input, placed on the tap
+# and legalized beside it. The new net from the delay cell to the tap
+# has no extracted parasitics until the route after the stage, and the
+# prediction takes it as a wire of no length.
+set delay_sizes {
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+    BUFx2_ASAP7_75t_R   BUFx3_ASAP7_75t_R   BUFx4_ASAP7_75t_R
+}
+set delay_taps {}
+set inserted {}
+set mean [dict get $figures mean]
+foreach entry [outside_aim taps] {
+    lassign $entry tap cost
+    set early 1
+    dict for {corner values} [dict get $figures taps $tap] {
+        if {[signed_distance $values [dict get $mean $corner]] > 0.0} {
+            set early 0
+        }
+    }
+    if {!$early} {
+        continue
+    }
+    set name "[$tap getName]_delay"
+    set box [$tap getBBox]
+    insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins [list [pin_name [$tap findITerm A]]] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $name -net_name "${name}_net"
+
+    # insert_buffer appends a number to the names given
+    set delay NULL
+    foreach inst [$block getInsts] {
+        if {[regexp "^${name}\[0-9\]*\$" [$inst getName]]} {
+            set delay $inst
+        }
+    }
+    if {$delay eq "NULL"} {
+        utl::error FLW 138 "no delay cell $name after insert_buffer"
+    }
+    set name [$delay getName]
+    dict set delay_taps $delay $tap
+    set result [trim $delay delay $delay_sizes delay_cost $tap_slew $mean $cost]
+    if {[llength $result]} {
+        lappend inserted $delay
+        dict set tap_trims $delay [concat [lreplace $result 2 2 none] [list [$tap getName]]]
+        set mean [shift_mean $mean [dict get $tap_pins $tap] [old_means taps $tap]]
+    } else {
+        remove_buffers [list $name]
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 139 "delay cell $name could not be taken out again"
+        }
+        dict unset delay_taps $delay
     }
 }
+if {[llength $inserted]} {
+    set figures [measure_tree]
+    log_tree 140 "after [llength $inserted] delay cells, predicted" $figures
+}
 
-# The branches are trimmed on the register mean after the tap trims
+# Leaf drivers whose own registers lie outside the aim, as behind a tap
+# whose leaf drivers differ by more than the budget
+set gate_sizes {
+    ICGx1_ASAP7_75t_R   ICGx1_ASAP7_75t_SL      ICGx2_ASAP7_75t_SL      ICGx3_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL  ICGx4DC_ASAP7_75t_SL    ICGx5_ASAP7_75t_SL      ICGx5p33DC_ASAP7_75t_SL
+    ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+set buffer_sizes {
+    BUFx2_ASAP7_75t_R   BUFx2_ASAP7_75t_SL      BUFx3_ASAP7_75t_SL      BUFx4_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL     BUFx8_ASAP7_75t_SL      BUFx10_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set mean [dict get $figures mean]
+set leaf_count 0
+foreach entry [outside_aim leaves] {
+    set leaf [lindex $entry 0]
+    set sizes [expr {[string match ICG* [[$leaf getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+    set result [trim $leaf leaf $sizes leaf_cost $register_slew $mean]
+    if {[llength $result]} {
+        dict set tap_trims $leaf [concat $result [list [$leaf getName]]]
+        set mean [shift_mean $mean [dict get $leaf_pins $leaf] [old_means leaves $leaf]]
+        incr leaf_count
+    }
+}
+if {$leaf_count} {
+    set figures [measure_tree]
+    log_tree 141 "after $leaf_count leaf driver trims, predicted" $figures
+}
+
+# A driver trimmed twice is reported once, from its size before the stage
+set trims {}
+dict for {inst result} $tap_trims {
+    if {[dict exists $present_masters $inst]} {
+        if {[[$inst getMaster] getName] eq [dict get $present_masters $inst]} {
+            continue
+        }
+        set result [lreplace $result 2 2 [dict get $present_masters $inst]]
+    }
+    lappend trims $result
+}
+
+# The branches are trimmed on the register mean after the other trims
 dict for {last by_corner} [dict get $figures branches] {
     set outside 0
     dict for {corner lead} $by_corner {
@@ -476,7 +651,7 @@ dict for {last by_corner} [dict get $figures branches] {
     if {$outside} {
         set result [trim $last branch $sram_sizes branch_cost $sram_pin_slew [dict get $figures mean]]
         if {[llength $result]} {
-            lappend trims $result
+            lappend trims [concat $result [list [$last getName]]]
         }
     }
 }
@@ -487,19 +662,29 @@ utl::info FLW 129 "[llength $trims] trims"
 # Each trim with the figure that the final sizes predict for it
 set channel [open $::env(BALANCE_TRIMS) w]
 foreach trim $trims {
-    lassign $trim name kind present best
-    set inst [$block findInst $name]
+    lassign $trim name kind present best values subject
+    set inst [$block findInst $subject]
     set predicted {}
     foreach corner $corners {
-        if {$kind eq "tap"} {
-            dict set predicted $corner [expr {[lindex [dict get $figures taps $inst $corner] 0] - [dict get $figures mean $corner]}]
-        } else {
-            dict set predicted $corner [dict get $figures branches $inst $corner]
+        switch $kind {
+            tap - delay {
+                dict set predicted $corner [signed_distance [dict get $figures taps $inst $corner] [dict get $figures mean $corner]]
+            }
+            leaf {
+                dict set predicted $corner [signed_distance [dict get $figures leaves $inst $corner] [dict get $figures mean $corner]]
+            }
+            branch {
+                dict set predicted $corner [dict get $figures branches $inst $corner]
+            }
         }
     }
-    puts $channel [list $name $kind $present $best $predicted]
+    puts $channel [list $name $kind $present $best $predicted $subject]
 }
 close $channel
+if {[info exists ::env(BALANCE_DRY)]} {
+    utl::info FLW 142 "trims chosen, BALANCE_DRY set: no legalization, route or database"
+    exit
+}
 
 # ----------------------------------------------------------------------
 # Legalization and routing of the trimmed drivers
@@ -511,7 +696,12 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
-        utl::error FLW 130 "cell $name appeared during the trims"
+        if {$inst ni $inserted} {
+            utl::error FLW 130 "cell $name appeared during the trims"
+        }
+        lappend changed $inst
+        dict set before $name [list none [$inst getLocation]]
+        continue
     }
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst

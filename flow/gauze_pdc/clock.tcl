@@ -879,7 +879,11 @@ proc leaf_choice {leaf shift} {
     set best_error 1e9
     set least ""
     set least_slew 1e9
+    set frozen [dict exists $::frozen $leaf]
     dict for {master_name figure} $figures {
+        if {$frozen && $master_name ne [[$leaf getMaster] getName]} {
+            continue
+        }
         set slew [expr {[dict get $figure slew] - [dict get $present slew] + [dict get $now slew]}]
         if {$slew < $least_slew} {
             set least $master_name
@@ -987,6 +991,51 @@ proc balance_taps {} {
     }
 }
 
+# Offset of each leaf driver's registers from the register mean, the
+# larger at either corner and either end of its window (leaf -> ps)
+proc leaf_offsets {} {
+    set offsets {}
+    dict for {leaf window} $::windows {
+        set offset 0.0
+        dict for {corner bounds} $window {
+            set mean [dict get $::register_mean $corner]
+            set offset [expr {max($offset, $mean - [lindex $bounds 0], [lindex $bounds 1] - $mean)}]
+        }
+        dict set offsets $leaf $offset
+    }
+    return $offsets
+}
+
+# A leaf driver whose registers moved further from the mean in a round,
+# by more than leaf_worse ps and to beyond leaf_hold ps, goes back to
+# its master of the round before and keeps it from then on (::frozen).
+# The sizes were measured behind full-size taps and one tap input slew,
+# and a heavily loaded gate can then swing from one side of the mean to
+# the other from round to round, which held rebuild 22's clock stage at
+# its first round with every tap at full size. Returns the count put
+# back.
+set leaf_worse 2.0
+set leaf_hold  12.0
+set frozen {}
+proc revert_worse_leaves {before offsets} {
+    set count 0
+    dict for {leaf offset} $offsets {
+        if {![dict exists $before $leaf]} {
+            continue
+        }
+        lassign [dict get $before $leaf] old_offset old_master
+        if {$offset > $old_offset + $::leaf_worse && $offset > $::leaf_hold &&
+            [[$leaf getMaster] getName] ne $old_master} {
+            utl::info FLW 78 [format "%s back to %s: %.1f ps from the mean, %.1f ps the round before" \
+                [$leaf getName] $old_master $offset $old_offset]
+            $leaf swapMaster [[ord::get_db] findMaster $old_master]
+            dict set ::frozen $leaf 1
+            incr count
+        }
+    }
+    return $count
+}
+
 proc tree_masters {} {
     set masters {}
     foreach inst [concat $::level_3 [dict keys $::tap_loads] [dict keys $::leaf_pins]] {
@@ -996,10 +1045,17 @@ proc tree_masters {} {
 }
 
 set best_spread 1e9
+set before {}
 for {set round 0} {1} {incr round} {
     detailed_placement -max_displacement {3000 400}
     estimate_parasitics -placement
     set spread [measure_balance]
+    if {[revert_worse_leaves $before [leaf_offsets]] > 0} {
+        detailed_placement -max_displacement {3000 400}
+        estimate_parasitics -placement
+        set spread [measure_balance]
+    }
+    set before [dict map {leaf offset} [leaf_offsets] {list $offset [[$leaf getMaster] getName]}]
     utl::info FLW 63 [format "balance round %d: register spread %.1f ps, mean %s, worst %s" $round $spread \
         [dict map {corner mean} $register_mean {format %.1f $mean}] $worst_leaf]
     if {$spread < $best_spread} {
