@@ -15,7 +15,11 @@ SIGNOFF_ARGS=--record`` on 8 threads, from synthesis to the project's own
 checks (22:45 to 02:08, 3 h 22 min). runs/signoff.csv is the figure record
 that this run wrote. Rebuild 23, a second clean clone of the same commit, ran ``make
 route`` beside it on 8 threads (22:46 to 00:28, 1 h 42 min) to test that
-the build repeats.
+the build repeats. Commit 8c30d0a has no clock balance stage, which main
+added after it (commit 1782260).
+
+Release 1.1 follows release 1.0 (commit 42e0ef1), which is not signed off
+(release_1_0.rst).
 
 2 Verdict
 =========
@@ -111,7 +115,9 @@ with the views' SPEF.
      - pass (54.0%)
 
 ``signoff run --release`` was not run, because two of the project's own clock
-checks miss.
+checks miss. For the same reason ``make signoff`` exits with an error after
+the sign-off's verdict. The two clock measures are compared in runs.rst,
+section 2.4.
 
 3 Stage digests
 ===============
