@@ -206,7 +206,7 @@ clean:
 # Project checks beyond the signoff command
 # ----------------------------------------------------------------------
 
-.PHONY: checks check-reset check-scan check-clocks check-vt check-utilization clock-table check-clock-compare
+.PHONY: checks check-reset check-scan check-clocks check-vt check-utilization clock-table bus-wires check-clock-compare
 
 SCRIPTS_BUILD := build/scripts
 CLOCK_DB      ?= $(BUILD)/4_cts.odb
@@ -216,6 +216,8 @@ SCAN_DB       ?= $(BUILD)/3_place.odb
 CLOCK_TABLES  ?= $(SCRIPTS_BUILD)/clock_table
 CLOCK_A       ?= $(CLOCK_TABLES)/4_cts.SS.sinks.txt
 CLOCK_B       ?= $(CLOCK_TABLES)/6_final.SS.sinks.txt
+BUS_DB        ?= $(BUILD)/3_place.odb
+BUS_OUT       ?= $(SCRIPTS_BUILD)/bus_wires.txt
 
 checks: check-reset check-scan check-clocks check-vt check-utilization
 
@@ -269,6 +271,21 @@ clock-table:
 	    OUT=$(CLOCK_TABLES)/$(basename $(notdir $(CLOCK_DB))).SS $(OPENROAD) scripts/clock_table.tcl
 	DATABASE=$(CLOCK_DB) CORNER=FF $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF:.SS.spef=.FF.spef)) \
 	    OUT=$(CLOCK_TABLES)/$(basename $(notdir $(CLOCK_DB))).FF $(OPENROAD) scripts/clock_table.tcl
+
+# Cells by unit and the wire lengths of the buses between units in BUS_DB,
+# into BUS_OUT. The bad definitions name the disparity unit by its module,
+# which matches no instance and must stop the script.
+bus-wires:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@if DATABASE=$(BUS_DB) DEFINITIONS=tests/cases/bus_wires_bad/definitions.txt \
+	    OUT=$(SCRIPTS_BUILD)/bus_wires_bad.txt $(OPENROAD) scripts/bus_wires.tcl \
+	    > $(SCRIPTS_BUILD)/bus_wires_bad.log 2>&1 \
+	    || ! grep -q "^FAIL  unit pdc_disparity matches no cell" $(SCRIPTS_BUILD)/bus_wires_bad.log; then \
+	    echo "bus_wires.tcl did not refuse tests/cases/bus_wires_bad" >&2; exit 1; \
+	else \
+	    echo "bus_wires.tcl refused tests/cases/bus_wires_bad as it must"; \
+	fi
+	DATABASE=$(BUS_DB) OUT=$(BUS_OUT) $(OPENROAD) scripts/bus_wires.tcl
 
 # Sink arrivals of CLOCK_B against CLOCK_A. The bad pair has a register
 # clock pin renamed, which must stop the comparison.

@@ -839,9 +839,8 @@ comparison only.
      - 14.5 um
 
 The macro row of section 8.2 is 259.5 um long, which fits any core whose
-``A_c`` exceeds 361 um2. The gap above the grid macro carries the wiring from
-the window to the locator and is the narrowest part of the band, so its
-congestion is checked at the first placement.
+``A_c`` exceeds 361 um2. The gap above the grid macro is the narrowest part of
+the band, so its congestion is checked at the first placement.
 
 8.2 Macros
 ----------
@@ -855,7 +854,8 @@ The row is 6 x 33.25 + 3 x 20 = 259.5 um long and is centred on the core. The
 channel of the middle pair then sits over the window, and the outer channels lie
 86.5 um to either side. On each macro edge the read data pins take the southern
 37 um, the write data pins the next 37 um, and the address, enables and clock
-the northern end, so a read bus runs at most about 130 um to the window.
+the northern end. The read bus was planned at most about 130 um long to the
+window, and section 8.3 gives its lengths as placed.
 
 The channel width is set by routing, not by cell area. A pair brings 1,046
 signal pins into its channel on M4, and nearly all of them turn south. A 20 um
@@ -866,37 +866,292 @@ of the channel, about 155 um2 even at five ``HB1xp67`` cells on each of the 532
 input pins. Each channel carries a soft placement blockage, so that only those
 cells are placed there.
 
-The grid and mask macros abut the south edge near the middle, between the
-control pins and the locator, with the mask macro to the west of the grid
-macro. Both are mirrored (MY), so their pins face east towards the locator, and
-a 5 um strip on each pin side carries the same soft blockage for their delay
+The grid and mask macros abut the south edge at the middle, east of the
+control pins, with the mask macro to the west of the grid macro. Both are
+mirrored (MY), so their pins face east, those of the mask macro into the gap
+between the two macros and those of the grid macro towards the gain grid. A
+5 um strip on each pin side carries the same soft blockage for their delay
 cells. Each macro keeps a placement halo of 2 um on its sides that face
 standard cells.
 
 8.3 Units
 ---------
 
-The standard-cell band under the macro row follows the data flow from west to
-east. The regions are listed below.
+The units are placed by the global placer from the netlist. No region or group
+constraint holds a unit, so each unit settles near the macros, pins and units
+that it exchanges the most nets with, and the placement below is the placer's
+result. It was measured on the placed database of run rebuild 22 (commit
+8c30d0a) with ``make bus-wires``. Run rebuild 23 placed the same commit from
+another checkout and gave an equal database, so the placer repeats it. A
+unit is a top-level instance and its cells are the standard cells below it.
+Positions are measured from the lower-left corner of the die, so the middle
+of the core lies at x = 153.9 um and the macro row starts at y = 71.5 um.
+
+The measured regions of the units, from west to east along the band and then
+along the south edge, are listed below. The centroid is the mean of the cell
+centres.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - contents
+     - module
+     - instance
+     - cells
+     - centroid x, y (um)
+     - cells in the west half
+   * - west end, beside the stream-in pins
+     - ``pdc_stream_in``
+     - ``stream_in``
+     - 1,412
+     - 49.0, 45.9
+     - 100%
    * - west end
-     - ``pdc_stream_in`` and the write side of ``pdc_line_buffer``
-   * - middle, under the centre of the macro row
-     - ``pdc_window``, where the read buses of the three pin channels meet
-   * - east of the window
-     - ``pdc_pd_locator``, ``pdc_gain_grid``, ``pdc_classifier`` and
-       ``pdc_corrector``
-   * - east half
-     - ``pdc_disparity``, the main-path delay and ``pdc_blend``
-   * - east edge
+     - ``pdc_pipeline_control``
+     - ``pipeline_control``
+     - 693
+     - 34.1, 59.9
+     - 99.6%
+   * - west half of the band
+     - ``pdc_disparity``
+     - ``disparity``
+     - 8,698
+     - 61.7, 50.7
+     - 99.7%
+   * - middle, under the centre pin channel
+     - ``pdc_window``
+     - ``window``
+     - 2,278
+     - 153.9, 57.3
+     - 49.7%
+   * - middle, beside the window
+     - ``pdc_classifier``
+     - ``classifier``
+     - 3,703
+     - 139.0, 55.9
+     - 73.1%
+   * - east of the window, top of the band
+     - ``pdc_corrector``
+     - ``corrector``
+     - 2,870
+     - 225.9, 57.5
+     - 0%
+   * - east of the corrector
+     - ``pdc_delay_line``
+     - ``corrected_delay``
+     - 881
+     - 243.9, 55.0
+     - 0%
+   * - east end, top of the band
+     - ``pdc_delay_line``
+     - ``beat_delay``
+     - 1,145
+     - 263.0, 68.0
+     - 0%
+   * - east end
+     - ``pdc_delay_line``
+     - ``valid_delay``
+     - 56
+     - 269.7, 55.5
+     - 0%
+   * - east end, beside the stream-out pins
+     - ``pdc_blend``
+     - ``blend``
+     - 922
+     - 283.9, 64.8
+     - 0%
+   * - east end, beside the stream-out pins
      - ``pdc_stream_out``
-   * - south middle
-     - ``pdc_control``, beside the AXI4-Lite pins and the table macros
+     - ``stream_out``
+     - 778
+     - 293.3, 57.5
+     - 0%
+   * - south-east, from the grid macro to the east end
+     - ``pdc_gain_grid``
+     - ``gain_grid``
+     - 16,230
+     - 216.4, 33.8
+     - 14.1%
+   * - south, between the AXI4-Lite pins and the table macros
+     - ``pdc_pd_locator``
+     - ``pd_locator``
+     - 3,418
+     - 102.7, 21.7
+     - 99.9%
+   * - south, between the AXI4-Lite pins and the table macros
+     - ``pdc_control``
+     - ``control``
+     - 2,209
+     - 115.7, 19.9
+     - 100%
+   * - pin channels, end strips and the top of the band
+     - ``pdc_line_buffer``
+     - ``line_buffer``
+     - 6,280
+     - 164.2, 94.0
+     - 43.6%
+
+The other 936 cells are the port buffers, the repair buffers and the table read
+mux at the top level.
+
+The placement follows the data flow. The window sits under the centre pin
+channel, where it takes the column from the read mux of the line buffer, and
+the classifier, which takes 161 nets of the window, sits beside it. The gain
+grid is the largest unit. It reads its macro at the south middle and sends the
+gains to the corrector and the thresholds to the classifier, so it fills the
+south of the band from its macro to the east end. The locator and the control
+unit share the table port, and the control unit writes both table macros, so
+the two sit between the AXI4-Lite pins and the table macros. The corrector,
+the delay lines, the blend and the output stage follow the pixel stream east
+to the stream-out pins, and the input stage and the pipeline control stay
+beside the stream-in pins at the west end.
+
+The disparity unit holds 8,698 cells but meets the rest of the design in few
+nets besides its clock, enable and scan nets: 22 from the window (the centre
+beat with its valid and last bits), 6 configuration nets from the control unit
+and the 5 nets of the weight to the blend. Its position costs little wire anywhere in the band, and the placer puts
+it in the west half, which the units bound to macros and pins leave free. The
+centre beat leaves the window on one buffered tree for each bit, which runs
+west to the disparity unit and east to the corrector and the main-path delay.
+The weight registers of the disparity unit are placed just east of the middle
+and their output inverters beside the blend, so most of the weight's wire lies
+inside the unit and the weight row below counts only its last stretch.
+
+The nets between units in the placed database of run rebuild 22 (commit
+8c30d0a, 3_place.odb) are listed below. A net is followed through the repair
+buffers at the top level to its loads, and its length is the sum of the
+half-perimeters of the nets on the way. Scan connections are not counted, and
+a net that reaches several units counts in the row of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - from
+     - to
+     - nets
+     - repair buffers
+     - total (um)
+     - mean (um)
+     - longest (um)
+   * - write side
+     - ``stream_in``
+     - ``line_buffer``
+     - 60
+     - 21
+     - 1,642.8
+     - 27.4
+     - 82.4
+   * - macro read data
+     - line-buffer macros
+     - ``line_buffer`` (read mux)
+     - 1,440
+     - 0
+     - 89,848.5
+     - 62.4
+     - 246.3
+   * - column
+     - ``line_buffer``
+     - ``window``
+     - 140
+     - 74
+     - 8,946.0
+     - 63.9
+     - 232.1
+   * - window to classifier
+     - ``window``
+     - ``classifier``
+     - 161
+     - 1
+     - 880.0
+     - 5.5
+     - 25.0
+   * - centre beat
+     - ``window``
+     - ``corrector``
+     - 20
+     - 19
+     - 1,783.0
+     - 89.1
+     - 128.0
+   * - centre beat
+     - ``window``
+     - ``disparity``
+     - 22
+     - 22
+     - 2,028.9
+     - 92.2
+     - 128.0
+   * - centre beat
+     - ``window``
+     - ``beat_delay``
+     - 21
+     - 20
+     - 1,908.7
+     - 90.9
+     - 128.0
+   * - window to locator
+     - ``window``
+     - ``pd_locator``
+     - 40
+     - 10
+     - 646.0
+     - 16.1
+     - 125.7
+   * - window to grid
+     - ``window``
+     - ``gain_grid``
+     - 28
+     - 6
+     - 476.6
+     - 17.0
+     - 125.7
+   * - thresholds
+     - ``gain_grid``
+     - ``classifier``
+     - 20
+     - 0
+     - 36.6
+     - 1.8
+     - 8.4
+   * - gains
+     - ``gain_grid``
+     - ``corrector``
+     - 24
+     - 0
+     - 297.5
+     - 12.4
+     - 49.0
+   * - weight
+     - ``disparity``
+     - ``blend``
+     - 5
+     - 0
+     - 145.0
+     - 29.0
+     - 53.9
+   * - corrected pixels
+     - ``corrected_delay``
+     - ``blend``
+     - 22
+     - 0
+     - 90.5
+     - 4.1
+     - 13.2
+   * - main path
+     - ``beat_delay``
+     - ``blend``
+     - 22
+     - 0
+     - 152.9
+     - 7.0
+     - 12.8
+
+The macro read data runs to the first stage of the read mux, whose cells the
+placer spreads over the pin channels and the top of the band. The three
+centre beat rows share their nets and repair buffers. Whether the planned
+placement, with the disparity unit in the east half, would give shorter buses
+or better placed timing has not been measured.
 
 The scripts find objects by query and type no coordinate that can be
 derived from the macro sizes and the outline.
@@ -924,7 +1179,7 @@ the grid of section 10.
      - M4
    * - ``s_axil_*``
      - south
-     - middle, beside ``pdc_control``
+     - west of the table macros, beside ``pdc_control``
      - M5
    * - ``clk_pix``, ``clk_ctl``, ``rst_pix_n``, ``rst_ctl_n``
      - south
@@ -947,8 +1202,11 @@ the grid of section 10.
 
 The ``clk_pix`` pin sits at the southwest corner, next to the clock generator
 of the sensor receiver, while the registers fill the cell band under the macro
-row, most of them in the window and the disparity trees east of the middle. The
-tree is built by the flow's own script, not by the tree builder, in four parts:
+row from end to end. In the placement of rebuild 22, 56% of the 8,946 flops and
+clock gates lie east of the middle, where the gain grid, the corrector and the
+delay lines are placed, and the 1,311 of the disparity unit lie in the west
+half (section 8.3). The tree is built by the flow's own script, not by the tree
+builder, in four parts:
 
 - a trunk from the pin to the centre of the register region,
 - a buffered H-tree from the end of the trunk to 16 tap points spread over the
@@ -1328,8 +1586,9 @@ section 11.5 counts.
 ----------------------
 
 The ``clk_ctl`` pin sits beside ``clk_pix`` at the southwest corner, and its
-282 registers sit in the south middle. Its tree has the same parts as that of
-``clk_pix``: 16 leaf buffers sized as in section 9.4, one tap buffer at the
+282 registers sit with the control unit in the south, west of the table
+macros (section 8.3). Its tree has the same parts as that of ``clk_pix``: 16
+leaf buffers sized as in section 9.4, one tap buffer at the
 centre of its leaf drivers, and a trunk from the pin with one
 ``BUFx24_ASAP7_75t_SL`` for each 200 um. Without further delay its mean
 arrival is about 150 ps before that of ``clk_pix``, and delay stages of
