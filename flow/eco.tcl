@@ -47,6 +47,11 @@ if {$step eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
+
+    # Fix the SPEF's date line, which holds the time of writing, so that
+    # the same database gives the same file
+    exec sed -i {1,10s/^\*DATE .*$/*DATE "00:00:00 Thursday January 1, 1970"/} $::env(ECO_SPEF)
+
     read_corner_spef $corners $::env(ECO_SPEF)
     read_sdc_after_parasitics
 

@@ -28,6 +28,11 @@ read_db $build_dir/6_final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $views_dir/$design.SS.spef
+
+# Fix the SPEF's date line, which holds the time of writing, so that the
+# same database gives the same views
+exec sed -i {1,10s/^\*DATE .*$/*DATE "00:00:00 Thursday January 1, 1970"/} $views_dir/$design.SS.spef
+
 foreach corner {TT FF} {
     file copy -force $views_dir/$design.SS.spef $views_dir/$design.$corner.spef
 }

@@ -72,7 +72,11 @@ def main():
     if empty:
         sys.exit(f"stream_gds.py: no layout for {' '.join(sorted(empty))}")
 
-    streamed.write(arguments.out)
+    # Stream without the BGNLIB and BGNSTR dates, which KLayout otherwise
+    # sets to the time of writing, so that the same DEF gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    streamed.write(arguments.out, save_options)
     print(f"stream_gds.py: wrote {arguments.out} with {streamed.cells()} cells")
 
 

@@ -11,7 +11,7 @@ import os
 import re
 import sys
 
-STAGES = ["synth", "floorplan", "place", "cts", "route", "eco", "vt", "final", "gds"]
+STAGES = ["synth", "floorplan", "place", "cts", "route", "balance", "eco", "vt", "final", "gds", "views"]
 LINE = re.compile(r"^(\S+) +(\S+) +([0-9a-f]{64})$")
 
 
