@@ -154,3 +154,122 @@ scripts, gave the same 4_cts.odb (md5 7f2bb3b9).
 
 The stages after routing ran in rebuild 22 alone, so their repeat was not
 tested. The digests of every stage of rebuild 22 are in release_1_1.rst.
+
+5 Repeat writers 1
+==================
+
+Rebuild 22's outputs after routing were read for fields that change from
+run to run while the design stays the same. Three files carried the time of
+writing, and each is now fixed at its writer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - writer
+     - field
+     - fix
+   * - 6_final.gds
+     - flow/stream_gds.py (KLayout)
+     - date of BGNLIB and of 179 BGNSTR records
+     - written with ``gds2_write_timestamps`` off, so every date is zero
+   * - 6_eco.spef and each round's SPEF
+     - flow/eco.tcl, ``write_spef``
+     - ``*DATE`` line
+     - set to a fixed value right after writing
+   * - views/gauze_pdc.SS.spef and its TT and FF copies
+     - flow/final.tcl, ``write_spef``
+     - ``*DATE`` line
+     - set to a fixed value right after writing
+
+The fixed line is ``*DATE "00:00:00 Thursday January 1, 1970"``, in the
+format that ``write_spef`` uses, so a reader still finds a date string. The
+Liberty models from ``write_timing_model`` hold an empty ``comment`` and no
+date in this OpenROAD version. The DEF, Verilog, abstract LEF and odb files,
+the SDC copies and 6_vt.swaps.txt hold no date, host, user, absolute path or
+run id. 5_balance.trims.txt names its database by the path given in
+FLOW_BUILD, which is build/flow in both clones of a repeat. It was read in
+flow/clock_balance.tcl only, because rebuild 22 predates the balance stage.
+
+Each writer was then run again in this branch's build folder from rebuild
+22's own inputs, with the scripts of commit e4ed04a. Extraction and the
+timing models ran on 2 threads and the stream in one KLayout process. The
+table gives the first eight hex digits of each SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - input from rebuild 22
+     - rebuild 22
+     - first run
+     - second run
+   * - 6_final.gds, old stream_gds.py
+     - 6_final.def
+     - 643f75f0
+     - f4f501b2
+     -
+   * - 6_final.gds
+     - 6_final.def
+     -
+     - 1f65e3b8
+     - 1f65e3b8
+   * - views/gauze_pdc.SS.spef
+     - 6_final.odb
+     - 38634105
+     - 2daca052
+     - 2daca052
+   * - views/gauze_pdc_SS.lib
+     - 6_final.odb, SS SPEF
+     - a088afd6
+     - a088afd6
+     - a088afd6
+   * - views/gauze_pdc_TT.lib
+     - 6_final.odb, SS SPEF
+     - 28bf788f
+     - 28bf788f
+     -
+   * - views/gauze_pdc_FF.lib
+     - 6_final.odb, SS SPEF
+     - f93804d1
+     - f93804d1
+     -
+   * - 6_final.def
+     - 6_final.odb
+     - 42f600eb
+     - 42f600eb
+     -
+   * - 6_final.v and views/gauze_pdc.v
+     - 6_final.odb
+     - fd19a86b
+     - fd19a86b
+     -
+   * - views/gauze_pdc.lef
+     - 6_final.odb
+     - e2abc180
+     - e2abc180
+     -
+   * - 6_final.odb, read and written again
+     - 6_final.odb
+     - 4ac175d1
+     - 4ac175d1
+     -
+
+With the 180 date records set to zero, rebuild 22's GDS and the stream of
+the old script both give 1f65e3b8, the digest of the new stream, so the dates
+were the whole difference. Rebuild 22's SPEF with its date line set to the
+fixed value gives 2daca052, the digest of both new extractions. A stream
+took 20 s, an extraction 50 s and a timing model 70 s.
+
+``scripts/stage_digests.py`` now records and compares the balance stage
+between route and eco, and the views after gds. The bad pair still stops the
+compare at placement.
+
+Several things were not shown by this test. The extraction ran from
+final.tcl's extraction lines on 2 threads, not from final.tcl itself on 8,
+and the extraction step of flow/eco.tcl did not run. Its date line is fixed
+by the same command, which was run in OpenROAD on a copy of rebuild 22's
+SPEF. The balance, eco and vt stages were not run twice, so whether the
+trims, the ECO repair and route, and the threshold swaps give equal
+databases in two builds is still open. Only two full builds side by side,
+compared with ``make check-stage-digests``, can show that.
