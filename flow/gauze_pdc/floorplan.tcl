@@ -101,8 +101,8 @@ foreach {first second} $line_macros pair {0 1 2} {
 # ----------------------------------------------------------------------
 
 # Both abut the south edge at the middle, mask to the west, and both are
-# mirrored so that their pins face east towards the locator. A strip on
-# each pin side is left for their delay cells.
+# mirrored so that their pins face east, the grid macro's towards the gain
+# grid. A strip on each pin side is left for their delay cells.
 set grid_macro [instances_of fakeram_256x64]
 set mask_macro [instances_of fakeram7_128x64]
 if {[llength $grid_macro] != 1 || [llength $mask_macro] != 1} {
