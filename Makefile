@@ -24,7 +24,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds check-router-rules check-stage-digests check-synth-repeat early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds check-router-rules check-balance-stops check-stage-digests check-synth-repeat early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -104,7 +104,7 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds check-router-rules check-synth-repeat early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds check-router-rules check-balance-stops check-synth-repeat early
 
 # The routed ECO's slew report parser takes its good case and must stop
 # on its bad one
@@ -121,6 +121,11 @@ check-eco-route: place
 # on a technology with more than the kit's one V1 spacing rule
 check-router-rules: place
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/router_rules_test.tcl
+
+# The balance stage's stops on a tree without taps, a pin without clock
+# arrivals, router markers, a missing marker file and a net without wire
+check-balance-stops: place
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/balance_stops_test.tcl
 
 # The ECO's round loop with a stand-in openroad: markers left by a round's
 # route bring another round, and a round without a marker file stops it

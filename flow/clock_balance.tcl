@@ -16,6 +16,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/fill.tcl
+source flow/lib/balance_checks.tcl
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $threads}]
 suppress_message STA 1212
@@ -744,20 +745,8 @@ if {[llength $changed]} {
     set start [clock seconds]
     detailed_route -output_drc $drc_report -verbose 1
     utl::info FLW 133 [format "route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
-    if {![file exists $drc_report]} {
-        utl::error FLW 134 "the router wrote no marker file $drc_report"
-    }
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    if {$markers > 0} {
-        utl::error FLW 135 "the route of the trimmed nets left $markers DRC markers ($drc_report)"
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] eq "NULL"} {
-            utl::error FLW 136 "net $name has no wire after the route"
-        }
-    }
+    check_route_markers $drc_report
+    check_net_wires $nets
 } else {
     close [open $drc_report w]
 }
