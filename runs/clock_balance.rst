@@ -221,3 +221,39 @@ no routes), stopped at extraction with RCX-0134 ("no extraction data"). Its
 own stops on a tree without its taps (FLW-0121), on router markers
 (FLW-0135) and on a rerouted net without a wire (FLW-0136) have still not
 been seen to fail on a bad input.
+
+7 Stops on bad inputs (balance stops 1)
+=======================================
+
+The stage's marker and wire stops were moved into
+flow/lib/balance_checks.tcl (``check_route_markers``,
+``check_net_wires``), which the stage calls after its route, with the
+same message ids. ``make check-balance-stops`` runs each stop on a bad
+input on the placed database of the current flow (3_place.odb), with the
+SS and FF views and the functional SDC read as the stage reads them. The
+tree and arrival procedures are taken from flow/clock_balance.tcl as
+they stand. The marker file with three markers is written by hand in the
+router's format (tests/cases/balance_stops_bad/route_markers.rpt). The
+run of commit dc3ea95 took 55 s, and every case gave its stop:
+
+::
+
+    [INFO FLW-0120] clk_pix: 0 taps over 0 of 8591 registers, 0 SRAM branches
+    PASS tree case stopped: FLW-0121
+    PASS arrival case, beat_delay/_1144_/CLK
+    PASS arrival case, beat_delay/_1144_/D stopped: FLW-0122
+    PASS no-file case stopped: FLW-0134
+    PASS markers case stopped: FLW-0135
+    PASS clean case, empty marker file
+    PASS wires case stopped: FLW-0136
+    PASS wires case, one segment each
+    balance stops test: all cases pass
+
+With the marker stop changed locally to fire only above 1,000 markers,
+the test failed as it should (``FAIL markers case: failed 0``, make
+error 1), and the change was not kept. The target runs in ``ci-layout``.
+
+A positive case of ``find_tree`` needs a database with a clock tree and is
+not run, since CI stops at placement. The wire case draws one M2 segment
+by hand, so it shows that the check reads the wire of each net, not that
+the router leaves one.
