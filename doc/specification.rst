@@ -1336,16 +1336,26 @@ measured sizes, offset so that the present size gives the present arrival.
 A tap takes no size whose slew passed 80 ps when it was measured (the taps
 drive only leaf driver inputs, so they keep the 80 ps), because the
 leaf driver sizes were measured behind full-size taps and do not hold behind a
-slow edge. The round with the least register spread is kept. A strip tap with
+slow edge. The round with the least register spread is kept. A leaf driver
+whose registers end a round more than 2 ps further from the mean than in the
+round before, and beyond 12 ps, goes back to its earlier size and keeps it.
+Without that rule one gate clone in rebuild 22 swung from 38 ps late to 29 ps
+early and back, every later round measured worse, and the stage kept its first
+round with all taps at full size. A strip tap with
 one or two light leaf drivers needs more delay than any buffer gives at so
 light a load, so the taps are also offered the RVT delay cells ``HB2xp67`` to
 ``HB4xp67``.
 
 The routed tree is trimmed once more before the timing ECO, on the extracted
-routed database. Each tap whose registers lie more than 3 ps from the
-register mean at either corner takes the tap size that brings them nearest
-it at the worse corner, and each SRAM branch whose lead lies outside 5 to
-25 ps takes the last-buffer size nearest 15 ps. Only the resized drivers are
+routed database, at SS and FF. The aims lie inside the budgets below by the
+5 to 7 ps that a routed result departed from its prediction. A tap whose
+registers reach more than 18 ps from the register mean takes the size that
+brings them nearest it, in two passes. A tap still early beyond 18 ps in its
+slowest usable size gets a delay cell at its input, and a leaf driver whose own
+registers reach beyond 18 ps is sized too. An SRAM branch whose lead lies
+outside 5 to 25 ps takes the last-buffer size nearest 15 ps, and a delay cell
+at that buffer's input if it is still too early. A change is kept only if it
+gains at least 3 ps at the worse corner. Only the changed drivers are
 legalized, and only their nets are routed again.
 
 The tree is held to the targets below at every corner. They are measured by the

@@ -300,27 +300,27 @@ if {$step eq "measure"} {
     puts $report "Late arrivals of the rising edge with the SDC's derates (ps). Tap and"
     puts $report "leaf figures are the worst distance of the registers behind the tap or"
     puts $report "leaf driver from the register mean, signed by its side (late positive);"
-    puts $report "a delay trim is a delay cell put at a tap's input and shows that tap's"
-    puts $report "figure; branch figures are the lead of the macro clock pin on the"
-    puts $report "register mean."
+    puts $report "a delay trim is a delay cell put at the input of a tap or a branch's"
+    puts $report "last buffer and shows that driver's figure. Branch figures are the lead"
+    puts $report "of the macro clock pin on the register mean."
     puts $report ""
-    puts $report [format "%-36s %-6s %-22s %-22s %9s %9s %9s %9s %9s %9s" trim kind "size before" "size after" \
+    puts $report [format "%-36s %-12s %-22s %-22s %9s %9s %9s %9s %9s %9s" trim kind "size before" "size after" \
         "SS before" "SS pred" "SS after" "FF before" "FF pred" "FF after"]
     foreach trim $trims {
         lassign $trim name kind master_before master_after predicted subject
-        set key [dict get {tap taps delay taps leaf leaves branch branches} $kind]
+        set key [dict get {tap taps delay taps leaf leaves branch branches branch_delay branches} $kind]
         set values {}
         foreach corner $corners {
             foreach figure [list $before $figures] {
                 set value [dict get $figure $key $subject $corner]
-                if {$kind ne "branch"} {
+                if {$key ne "branches"} {
                     set value [signed_distance $value [dict get $figure mean $corner]]
                 }
                 lappend values $value
             }
         }
         lassign $values ss_before ss_after ff_before ff_after
-        set line [format "%-36s %-6s %-22s %-22s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $kind $master_before $master_after \
+        set line [format "%-36s %-12s %-22s %-22s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $kind $master_before $master_after \
             $ss_before [dict get $predicted SS] $ss_after $ff_before [dict get $predicted FF] $ff_after]
         puts $report $line
         utl::info FLW 124 "trim $line"
@@ -480,15 +480,15 @@ proc trim {inst kind sizes cost_proc slew_limit mean {base_cost ""}} {
     return [list [$inst getName] $kind $present $best $best_values]
 }
 
-# Present cost of each driver under KEY (taps or leaves), furthest
-# first, of those outside the aim
-proc outside_aim {key} {
+# Present cost of each driver under KEY (taps or leaves) from CENTRE
+# (corner -> ps), furthest first, of those outside the aim
+proc outside_aim {key centre} {
     set order {}
     dict for {inst by_corner} [dict get $::figures $key] {
         set cost 0.0
         dict for {corner values} $by_corner {
             lassign $values driver_mean low high
-            set mean [dict get $::figures mean $corner]
+            set mean [dict get $centre $corner]
             set cost [expr {max($cost, $mean - $low, $high - $mean)}]
         }
         if {$cost > $::register_aim} {
@@ -529,7 +529,7 @@ dict for {leaf pins} $leaf_pins {
 set tap_trims {}
 for {set pass 1} {$pass <= 2} {incr pass} {
     set mean [dict get $figures mean]
-    foreach entry [outside_aim taps] {
+    foreach entry [outside_aim taps $mean] {
         set tap [lindex $entry 0]
         set result [trim $tap tap $tap_sizes tap_cost $tap_slew $mean]
         if {[llength $result]} {
@@ -543,30 +543,31 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
 # A tap whose registers still arrive early beyond the aim in its
 # slowest usable size gets a delay cell at its input, placed on the tap
-# and legalized beside it. The new net from the delay cell to the tap
-# has no extracted parasitics until the route after the stage, and the
-# prediction takes it as a wire of no length.
+# and legalized beside it, and so does an SRAM branch still too far
+# ahead. The new net from the delay cell to the driver has no extracted
+# parasitics until the route after the stage, and the prediction takes
+# it as a wire of no length.
 set delay_sizes {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_R   BUFx3_ASAP7_75t_R   BUFx4_ASAP7_75t_R
 }
-set delay_taps {}
+set delay_targets {}
 set inserted {}
-set mean [dict get $figures mean]
-foreach entry [outside_aim taps] {
-    lassign $entry tap cost
-    set early 1
-    dict for {corner values} [dict get $figures taps $tap] {
-        if {[signed_distance $values [dict get $mean $corner]] > 0.0} {
-            set early 0
-        }
-    }
-    if {!$early} {
-        continue
-    }
-    set name "[$tap getName]_delay"
-    set box [$tap getBBox]
-    insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins [list [pin_name [$tap findITerm A]]] \
+set reroute {}
+
+proc delay_cost {delay mean} {
+    lassign [dict get $::delay_targets $delay] driver cost_proc
+    lassign [$cost_proc $driver $mean] cost slew values
+    return [list $cost [slew_at [pin_name [$delay findITerm Y]]] $values]
+}
+
+# Puts a delay cell at the input of DRIVER and keeps the size that gains
+# most on BASE_COST, or takes it out again. Returns the trim or nothing.
+proc add_delay {driver kind cost_proc mean base_cost} {
+    set block [ord::get_db_block]
+    set name "[$driver getName]_delay"
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell [lindex $::delay_sizes 0] -load_pins [list [pin_name [$driver findITerm A]]] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
         -buffer_name $name -net_name "${name}_net"
 
@@ -581,18 +582,39 @@ foreach entry [outside_aim taps] {
         utl::error FLW 138 "no delay cell $name after insert_buffer"
     }
     set name [$delay getName]
-    dict set delay_taps $delay $tap
-    set result [trim $delay delay $delay_sizes delay_cost $tap_slew $mean $cost]
+    dict set ::delay_targets $delay [list $driver $cost_proc]
+    set result [trim $delay $kind $::delay_sizes delay_cost $::tap_slew $mean $base_cost]
     if {[llength $result]} {
-        lappend inserted $delay
-        dict set tap_trims $delay [concat [lreplace $result 2 2 none] [list [$tap getName]]]
-        set mean [shift_mean $mean [dict get $tap_pins $tap] [old_means taps $tap]]
-    } else {
-        remove_buffers [list $name]
-        if {[$block findInst $name] ne "NULL"} {
-            utl::error FLW 139 "delay cell $name could not be taken out again"
+        lappend ::inserted $delay
+        return [concat [lreplace $result 2 2 none] [list [$driver getName]]]
+    }
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 139 "delay cell $name could not be taken out again"
+    }
+    dict unset ::delay_targets $delay
+
+    # The net joined again keeps no trustworthy wire, so it is routed again
+    # with the trimmed nets, and its prediction has lost its parasitics
+    set net [[$driver findITerm A] getNet]
+    dict set ::reroute [$net getName] $net
+    return {}
+}
+
+set mean [dict get $figures mean]
+foreach entry [outside_aim taps $mean] {
+    lassign $entry tap cost
+    set early 1
+    dict for {corner values} [dict get $figures taps $tap] {
+        if {[signed_distance $values [dict get $mean $corner]] > 0.0} {
+            set early 0
         }
-        dict unset delay_taps $delay
+    }
+    if {$early} {
+        set result [add_delay $tap delay tap_cost $mean $cost]
+        if {[llength $result]} {
+            dict set tap_trims [lindex $result 0] $result
+        }
     }
 }
 if {[llength $inserted]} {
@@ -614,16 +636,17 @@ set buffer_sizes {
 }
 set mean [dict get $figures mean]
 set leaf_count 0
-foreach entry [outside_aim leaves] {
+set outside [outside_aim leaves $mean]
+foreach entry $outside {
     set leaf [lindex $entry 0]
     set sizes [expr {[string match ICG* [[$leaf getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
     set result [trim $leaf leaf $sizes leaf_cost $register_slew $mean]
     if {[llength $result]} {
         dict set tap_trims $leaf [concat $result [list [$leaf getName]]]
-        set mean [shift_mean $mean [dict get $leaf_pins $leaf] [old_means leaves $leaf]]
         incr leaf_count
     }
 }
+utl::info FLW 143 "[llength $outside] leaf drivers outside the aim, $leaf_count trimmed"
 if {$leaf_count} {
     set figures [measure_tree]
     log_tree 141 "after $leaf_count leaf driver trims, predicted" $figures
@@ -649,10 +672,24 @@ dict for {last by_corner} [dict get $figures branches] {
             set outside 1
         }
     }
-    if {$outside} {
-        set result [trim $last branch $sram_sizes branch_cost $sram_pin_slew [dict get $figures mean]]
+    if {!$outside} {
+        continue
+    }
+    set mean [dict get $figures mean]
+    set result [trim $last branch $sram_sizes branch_cost $sram_pin_slew $mean]
+    if {[llength $result]} {
+        lappend trims [concat $result [list [$last getName]]]
+    }
+    set early 0
+    dict for {corner lead} [lindex [branch_cost $last $mean] 2] {
+        if {$lead > $sram_early_high} {
+            set early 1
+        }
+    }
+    if {$early} {
+        set result [add_delay $last branch_delay branch_cost $mean [lindex [branch_cost $last $mean] 0]]
         if {[llength $result]} {
-            lappend trims [concat $result [list [$last getName]]]
+            lappend trims $result
         }
     }
 }
@@ -674,7 +711,7 @@ foreach trim $trims {
             leaf {
                 dict set predicted $corner [signed_distance [dict get $figures leaves $inst $corner] [dict get $figures mean $corner]]
             }
-            branch {
+            branch - branch_delay {
                 dict set predicted $corner [dict get $figures branches $inst $corner]
             }
         }
@@ -730,6 +767,7 @@ foreach inst $changed {
         }
     }
 }
+set nets [dict merge $nets $reroute]
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -740,7 +778,7 @@ utl::info FLW 132 "[llength $changed] cells resized, [dict size $nets] nets to r
 set drc_report $::env(BALANCE_OUT).drc.rpt
 file delete $drc_report
 global_route -end_incremental
-if {[llength $changed]} {
+if {[dict size $nets]} {
     kit_router_rules
     set start [clock seconds]
     detailed_route -output_drc $drc_report -verbose 1
