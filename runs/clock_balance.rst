@@ -257,3 +257,56 @@ A positive case of ``find_tree`` needs a database with a clock tree and is
 not run, since CI stops at placement. The wire case draws one M2 segment
 by hand, so it shows that the check reads the wire of each net, not that
 the router leaves one.
+
+8 Budget aims, delay cells and leaf drivers
+===========================================
+
+Run balance 2 made 40 trims, many of 1 to 2 ps, and left the register spread
+at 30.0 ps. The stage of commit 0f88234 tries only a driver whose own figure
+lies outside an aim inside the specification's budgets, at SS and FF, and
+keeps a size only if it gains 3 ps at the worse corner. A tap is outside its
+aim when its registers reach more than 18 ps from the register mean. An SRAM
+branch is outside when its lead lies beyond 5 to 25 ps. A tap still early
+beyond the aim in its slowest usable size gets a delay cell at its input
+(``HB1xp67_ASAP7_75t_R`` to ``BUFx4_ASAP7_75t_R``, placed on the tap and
+legalized), and so does a branch still too far ahead. Leaf drivers outside
+the aim are sized with the clock stage's gate and buffer lists.
+
+Four runs of the trim step alone (``BALANCE_DRY``, no legalization or route)
+on a copy of rebuild 22's routed database chose the rules. The first stopped
+because ``insert_buffer`` appends a number to the name given (FLW-0138). The
+third aimed every driver at a centre raised until the latest register lay
+within the aim, since the latest registers sit behind full-size gain-grid
+taps. It put delay cells at 37 taps and moved the predicted mean at SS by
+11 ps but not at FF, because a delay cell slows at SS about twice as much as
+at FF while the gain-grid tap stages are mostly wire. It was dropped. The
+fourth gave the trims below.
+
+::
+
+    [INFO FLW-0126] delay clk_pix_tap_50_delay9553: HB1xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_R, worst distance 28.3 to 7.2 ps, predicted SS 7.2, FF -7.1
+    [INFO FLW-0126] delay clk_pix_tap_49_delay9554: HB1xp67_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst distance 27.3 to 10.7 ps, predicted SS 9.6, FF -10.7
+    [INFO FLW-0126] delay clk_pix_tap_57_delay9555: HB1xp67_ASAP7_75t_R to BUFx3_ASAP7_75t_R, worst distance 18.3 to 8.1 ps, predicted SS 8.1, FF -6.6
+    [INFO FLW-0143] 56 leaf drivers outside the aim, 0 trimmed
+    [INFO FLW-0128] after all trims, predicted: register mean SS 303.1, FF 219.6, spread SS 32.5, FF 33.8, ...
+    [INFO FLW-0129] 26 trims
+
+The west strip taps now reach the aim. The spread is held by the late side.
+``clk_pix_tap_29``, ``_25`` and ``_31`` in the gain grid stand at full size
+with registers 27 to 34 ps after the mean at both corners, and their late
+leaf drivers are already at the largest gate. No size of any leaf driver
+outside the aim gained 3 ps within the slew held at the register pins.
+
+Two branch delay cells that gained nothing were taken out again. The net
+that they had cut keeps no trustworthy wire and lost its parasitics, so the
+predicted lead of those branches at the end of dry 4 (47.9 ps) is not a
+figure of the design. From 0f88234 such a net is routed again with the
+trimmed nets.
+
+The router log of run balance 2 shows where its 37 minutes went. Pin access
+ran over every instance of the block (60,705 instances, 34,106 access
+groups) in 16 min 49 s, and the first two search-and-repair iterations
+visited the whole die in 9 min 21 s and 9 min 44 s. The later iterations
+took seconds. The route is not held to the trimmed nets and their
+neighbourhood. The installed router offers ``-no_pin_access`` and
+``-droute_end_iter``, and neither had been tried on a routed database.

@@ -122,3 +122,73 @@ met: 587 of 636 are. The balancing rounds choose tap sizes that bring the
 registers, not the leaf inputs, to the mean, and they still oscillate (trial
 4 kept round 0, at 22.4 ps of midpoint spread, and rounds 1 to 4 gave 27.5
 to 38.8 ps).
+
+4 Rounds that stay (cts rounds 1)
+=================================
+
+The log of rebuild 22's clock stage shows why its rounds oscillate. One gate
+clone, ``line_buffer/pipe_gate.gate_clone_22``, read 38.2 ps late in round 1,
+29.4 ps early in round 2 and 38.8 ps late in round 3, because its sizes were
+measured behind full-size taps and at one tap slew. It alone held the spread
+of every later round above that of round 0, so the stage kept round 0 with
+all 58 taps at ``BUFx24_ASAP7_75t_SL``.
+
+::
+
+    [INFO FLW-0063] balance round 0: register spread 22.4 ps, ...
+    [INFO FLW-0063] balance round 1: register spread 38.2 ps, ... worst line_buffer/pipe_gate.gate_clone_22 ICGx5p33DC_ASAP7_75t_SL SS 38.2 to 38.2
+    [INFO FLW-0063] balance round 2: register spread 29.4 ps, ... worst line_buffer/pipe_gate.gate_clone_22 ICGx5_ASAP7_75t_SL SS -29.4 to -29.4
+    [INFO FLW-0064] balance keeps round 0, register spread 22.4 ps
+
+A leaf driver whose registers now end a round more than 2 ps further from
+the mean than in the round before, and beyond 12 ps, goes back to its size
+of that round and keeps it (FLW-0078). The clock stage of commit 21769f9 ran
+on rebuild 22's placed database (3_place.odb of 8c30d0a) with 8 threads in
+22 min 34 s. It put back 10 leaf drivers after round 1 and 1 to 6 after each
+later round, and kept round 3.
+
+::
+
+    [INFO FLW-0078] line_buffer/pipe_gate.gate_clone_22 back to ICGx1_ASAP7_75t_R: 38.2 ps from the mean, 21.4 ps the round before
+    [INFO FLW-0063] balance round 1: register spread 20.6 ps, ...
+    [INFO FLW-0063] balance round 2: register spread 19.2 ps, ...
+    [INFO FLW-0063] balance round 3: register spread 19.1 ps, ...
+    [INFO FLW-0064] balance keeps round 3, register spread 19.1 ps
+
+The project's clock script (scripts/clock_report.tcl, late arrivals with the
+derates, placement parasitics) gives the figures below on the two clock-stage
+databases (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - rebuild 22, SS
+     - cts rounds 1, SS
+     - cts rounds 1, FF
+   * - latest insertion (350)
+     - not recorded
+     - 327.1
+     - 237.6
+   * - skew, registers and macros (80)
+     - 50.3
+     - 50.1
+     - 39.1
+   * - registers from their mean (25)
+     - 28.5
+     - 23.0
+     - 20.7
+   * - SRAM lead, most (30)
+     - 23.7
+     - 28.7
+     - 18.3
+   * - setup worst slack at SS, hold at FF, after the stage's repair
+     - -4.9 and +6.1
+     - -2.3
+     - +5.4
+
+The SRAM lead at SS rose by 5 ps, because the register mean moved later
+while the branches stayed as sized. The balance stage on routed wires trims
+the branches against that mean. The heavy gain-grid taps, whose registers
+reach 25 to 34 ps after the mean on routed wires in rebuild 22, were not
+split at this stage.
