@@ -139,3 +139,8 @@ check-synth-repeat`` (two syntheses, 154 s alone) to the layout checks, at
 the lowest priority beside rebuild 22's routed ECO and an OpenROAD run of
 6 threads (run balance 2): ``.ci/run`` in a clean clone with an empty home
 folder passed in 1,336 s (22 min 16 s).
+
+Run ci 9 repeated it on commit 29b9e26, which adds ``make
+check-balance-stops`` to the layout checks, at the lowest priority beside the two 8-thread release builds
+(rebuilds 24 and 25) and a 3-thread balance run: ``.ci/run`` in a clean
+clone with an empty home folder passed in 1,243 s (20 min 43 s).
