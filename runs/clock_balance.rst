@@ -308,5 +308,22 @@ ran over every instance of the block (60,705 instances, 34,106 access
 groups) in 16 min 49 s, and the first two search-and-repair iterations
 visited the whole die in 9 min 21 s and 9 min 44 s. The later iterations
 took seconds. The route is not held to the trimmed nets and their
-neighbourhood. The installed router offers ``-no_pin_access`` and
-``-droute_end_iter``, and neither had been tried on a routed database.
+neighbourhood.
+
+Run balance 4 tried to skip the pin access. It ran the trim step of
+0f88234 with ``-no_pin_access`` added to its ``detailed_route`` (a local
+edit, not committed) on the same copy of rebuild 22's route, 3 threads. The
+router read the guides and then stopped the process while it covered the
+pins of the resized taps, whose new masters have no access points in the
+routed database:
+
+::
+
+    [WARNING DRT-0215] Pin clk_pix_tap_0/Y not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net clk_pix_tap_0_out
+    Signal 6 received
+     8# drt::io::GuideProcessor::coverPins(drt::frNet*, std::vector<drt::frRect, std::allocator<drt::frRect> >&) in /usr/local/bin/openroad.bin
+
+The full pin access therefore stays. Run balance 3, the same trim step as
+committed on 3 threads, spent 35 min 5 s in it (1 h 39 min of processor
+time, as in run balance 2).
