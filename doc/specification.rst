@@ -1353,8 +1353,7 @@ registers reach more than 18 ps from the register mean takes the size that
 brings them nearest it, in two passes. A tap still early beyond 18 ps in its
 slowest usable size gets a delay cell at its input, and a leaf driver whose own
 registers reach beyond 18 ps is sized too. An SRAM branch whose lead lies
-outside 5 to 25 ps takes the last-buffer size nearest 15 ps, and a delay cell
-at that buffer's input if it is still too early. A change is kept only if it
+outside 5 to 25 ps takes the last-buffer size nearest 15 ps. A change is kept only if it
 gains at least 3 ps at the worse corner. Only the changed drivers are
 legalized, and only their nets are routed again.
 

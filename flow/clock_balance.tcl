@@ -300,15 +300,15 @@ if {$step eq "measure"} {
     puts $report "Late arrivals of the rising edge with the SDC's derates (ps). Tap and"
     puts $report "leaf figures are the worst distance of the registers behind the tap or"
     puts $report "leaf driver from the register mean, signed by its side (late positive);"
-    puts $report "a delay trim is a delay cell put at the input of a tap or a branch's"
-    puts $report "last buffer and shows that driver's figure. Branch figures are the lead"
+    puts $report "a delay trim is a delay cell put at the input of a tap and shows"
+    puts $report "that tap's figure. Branch figures are the lead"
     puts $report "of the macro clock pin on the register mean."
     puts $report ""
     puts $report [format "%-36s %-12s %-22s %-22s %9s %9s %9s %9s %9s %9s" trim kind "size before" "size after" \
         "SS before" "SS pred" "SS after" "FF before" "FF pred" "FF after"]
     foreach trim $trims {
         lassign $trim name kind master_before master_after predicted subject
-        set key [dict get {tap taps delay taps leaf leaves branch branches branch_delay branches} $kind]
+        set key [dict get {tap taps delay taps leaf leaves branch branches} $kind]
         set values {}
         foreach corner $corners {
             foreach figure [list $before $figures] {
@@ -543,10 +543,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
 # A tap whose registers still arrive early beyond the aim in its
 # slowest usable size gets a delay cell at its input, placed on the tap
-# and legalized beside it, and so does an SRAM branch still too far
-# ahead. The new net from the delay cell to the driver has no extracted
-# parasitics until the route after the stage, and the prediction takes
-# it as a wire of no length.
+# and legalized beside it. The net in front of the delay cell loses its
+# extracted parasitics, so the prediction reads it as no wire. Behind a
+# tap that net is a short level 3 net, and the routed result came 2 to
+# 7 ps later than predicted (run balance 3). The long net in front of an
+# SRAM branch's last buffer made a delay cell there 23 ps later than
+# predicted, so the branches take no delay cell.
 set delay_sizes {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
     BUFx2_ASAP7_75t_R   BUFx3_ASAP7_75t_R   BUFx4_ASAP7_75t_R
@@ -675,22 +677,9 @@ dict for {last by_corner} [dict get $figures branches] {
     if {!$outside} {
         continue
     }
-    set mean [dict get $figures mean]
-    set result [trim $last branch $sram_sizes branch_cost $sram_pin_slew $mean]
+    set result [trim $last branch $sram_sizes branch_cost $sram_pin_slew [dict get $figures mean]]
     if {[llength $result]} {
         lappend trims [concat $result [list [$last getName]]]
-    }
-    set early 0
-    dict for {corner lead} [lindex [branch_cost $last $mean] 2] {
-        if {$lead > $sram_early_high} {
-            set early 1
-        }
-    }
-    if {$early} {
-        set result [add_delay $last branch_delay branch_cost $mean [lindex [branch_cost $last $mean] 0]]
-        if {[llength $result]} {
-            lappend trims $result
-        }
     }
 }
 set figures [measure_tree]
@@ -711,7 +700,7 @@ foreach trim $trims {
             leaf {
                 dict set predicted $corner [signed_distance [dict get $figures leaves $inst $corner] [dict get $figures mean $corner]]
             }
-            branch - branch_delay {
+            branch {
                 dict set predicted $corner [dict get $figures branches $inst $corner]
             }
         }

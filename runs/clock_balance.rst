@@ -327,3 +327,73 @@ routed database:
 The full pin access therefore stays. Run balance 3, the same trim step as
 committed on 3 threads, spent 35 min 5 s in it (1 h 39 min of processor
 time, as in run balance 2).
+
+9 Rebuild 22's route with the budget aims (balance 3)
+=====================================================
+
+The stage of commit 0f88234 ran through flow/clock_balance.sh on a copy of
+rebuild 22's routed database, 3 threads, beside the two release builds
+(1 h 43 min). It made the 26 trims of dry 4, legalized them and routed 39
+nets again with 0 markers in 5,145 s, of which pin access took 35 min.
+Its report gives the figures below (ps, late arrivals with the derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - registers from their mean (25)
+     - 39.7
+     - 32.3
+     - 33.9
+     - 34.9
+   * - skew, registers and macros (80)
+     - 73.6
+     - 57.7
+     - 63.8
+     - 58.5
+   * - SRAM lead, most (30)
+     - 34.2
+     - 25.4
+     - 29.9
+     - 23.5
+   * - SRAM lead, least (at least 0)
+     - 23.2
+     - -14.4
+     - 22.8
+     - 0.7
+   * - setup worst slack at SS, hold at FF
+     - -36.8
+     - -16.3
+     - -10.9
+     - -9.1
+
+The early side now lies within 17 ps of the mean at SS and 20 ps at FF. The
+delay cells at the west strip taps came 2 to 7 ps later than predicted. The
+late side is held by the gain-grid taps ``clk_pix_tap_29``, ``_25``,
+``_31`` and ``_24`` at full size, whose own registers span up to 35 ps (0.6
+ps early to 34.9 ps late at FF behind ``clk_pix_tap_29``). No tap or leaf
+size reaches them, and they need their leaf drivers split by arrival at the
+clock stage.
+
+The two SRAM branch delay cells came 23 and 24 ps later than predicted, and
+brought their macro pins 13.5 and 14.4 ps after the register mean at SS, a
+new miss of the lead's lower limit.
+
+::
+
+    trim                                 kind         size before            size after             SS before   SS pred  SS after FF before   FF pred  FF after
+    clk_pix_tap_50_delay9553             delay        none                   BUFx4_ASAP7_75t_R          -32.1       6.8      11.3     -21.7      -7.3      -2.9
+    clk_pix_tap_57_delay9555             delay        none                   BUFx3_ASAP7_75t_R          -22.3       8.1      14.8     -13.0      -6.6       6.1
+    sram_clock_1_pin_delay9556           branch_delay none                   BUFx4_ASAP7_75t_R           34.2       9.7     -13.5      29.9      21.8       1.1
+    sram_clock_6_pin_delay9559           branch_delay none                   BUFx4_ASAP7_75t_R           25.7      10.4     -14.4      24.8      22.7       0.7
+
+The delay cell takes the load pin off the net in front of it, and that net
+loses its extracted parasitics, so the prediction reads it as no wire. In
+front of a strip tap that is a short level 3 net. In front of an SRAM
+branch's last buffer it is the long branch net. Commit 0f88234, the commit
+of the release builds, still puts delay cells at the branches. Main drops
+them after it, and the branches are sized only, as in run balance 2.
