@@ -27,13 +27,13 @@ route: cts
 # The taps and SRAM branches are trimmed on routed and extracted wires,
 # where the arrivals differ from the clock stage's estimate
 balance: route
-	$(STAGE) balance --inputs $(BUILD)/5_route.odb $(SDC) flow/clock_balance.sh flow/clock_balance.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/balance_checks.tcl \
+	$(STAGE) balance --inputs $(BUILD)/5_route.odb $(SDC) flow/clock_balance.sh flow/clock_balance.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/route_retry.tcl flow/lib/balance_checks.tcl \
 	    --outputs $(BUILD)/5_balance.odb $(BUILD)/5_balance.trims.txt -- \
 	    env FLOW_BUILD=$(BUILD) flow/clock_balance.sh
 
 # Timing repair on the extracted routed design, a round at a time
 eco: balance
-	$(STAGE) eco --inputs $(BUILD)/5_balance.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/eco_slew.tcl \
+	$(STAGE) eco --inputs $(BUILD)/5_balance.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/route_retry.tcl flow/lib/eco_slew.tcl \
 	    --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef -- \
 	    env FLOW_BUILD=$(BUILD) flow/eco.sh
 

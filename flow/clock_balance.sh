@@ -20,6 +20,12 @@ BALANCE_STEP=trim BALANCE_IN=$build/5_route.odb BALANCE_SPEF=$build/5_balance.be
     BALANCE_OUT=$build/5_balance.odb BALANCE_TRIMS=$build/5_balance.trims.list \
     openroad_step $build/5_balance.trim.log
 
+# A route that left markers after DRT-1231 is run once more
+if grep -Eq '^\s*violation type:' "$build/5_balance.odb.drc.rpt"; then
+    BALANCE_STEP=clean BALANCE_IN=$build/5_balance.odb BALANCE_OUT=$build/5_balance.odb \
+        openroad_step $build/5_balance.clean.log
+fi
+
 # Extraction of the result and the report
 BALANCE_STEP=measure BALANCE_IN=$build/5_balance.odb BALANCE_SPEF=$build/5_balance.spef \
     BALANCE_FIGURES=$build/5_balance.figures BALANCE_BEFORE=$build/5_balance.before.figures \

@@ -16,6 +16,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/clocks.tcl
 source flow/lib/fill.tcl
+source flow/lib/route_retry.tcl
 source flow/lib/balance_checks.tcl
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $threads}]
@@ -248,6 +249,28 @@ proc read_sdc_after_parasitics {} {
 # ----------------------------------------------------------------------
 # Extraction and figures
 # ----------------------------------------------------------------------
+
+# Markers left by a route that retried after DRT-1231 are repaired by the
+# router of a session of its own
+if {$step eq "clean"} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    remove_fillers
+    global_route -start_incremental
+    global_route -end_incremental
+    kit_router_rules
+    set drc_report $::env(BALANCE_OUT).drc.rpt
+    set start [clock seconds]
+    route_with_retry $drc_report
+    utl::info FLW 145 [format "route of the whole block took %d s" [expr {[clock seconds] - $start}]]
+    check_route_markers $drc_report
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_macros
+    check_supplies
+    write_db $::env(BALANCE_OUT)
+    exit
+}
 
 if {$step eq "measure"} {
     define_process_corner -ext_model_index 0 X
@@ -770,10 +793,13 @@ global_route -end_incremental
 if {[dict size $nets]} {
     kit_router_rules
     set start [clock seconds]
-    detailed_route -output_drc $drc_report -verbose 1
+    route_with_retry $drc_report
     utl::info FLW 133 [format "route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
-    check_route_markers $drc_report
     check_net_wires $nets
+    set markers [drc_markers $drc_report]
+    if {$markers > 0} {
+        utl::warn FLW 144 "$markers DRC markers left after the route, routed once more in a session of its own"
+    }
 } else {
     close [open $drc_report w]
 }

@@ -16,6 +16,7 @@ source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/fill.tcl
+source flow/lib/route_retry.tcl
 source flow/lib/eco_slew.tcl
 
 set_thread_count $threads
@@ -197,76 +198,10 @@ dict for {name net} $nets {
 utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d removed, %d nets to route again" \
     $changed_cells $removed_cells [dict size $nets]]
 
-# The router can stop with DRT-1231 on a pin that has no access point, on
-# a net this round did not touch (rebuild 15, gain_grid/_31213_/SE; rebuild
-# 17, gain_grid/_30423_/SE). Each pin so named has the wires of every net
-# on its cell destroyed, and the route runs again in the same session; the
-# global guides of those nets stay in the database. That second route ran
-# to its end in rebuild 17 and in run eco drt 2, but kept 239 and 185
-# markers through every later iteration; the next round's router, in a
-# session of its own, removed all 239 (rebuild 17), so eco.sh runs another
-# round while markers are left. A second stop is followed by a last route
-# with every signal and clock wire destroyed and every global guide kept,
-# and a third stop ends the round.
-proc drc_markers {drc_file} {
-    if {![file exists $drc_file]} {
-        utl::error FLW 105 "the router wrote no marker file $drc_file"
-    }
-    set channel [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $markers
-}
-
-proc eco_detailed_route {drc_file} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        file delete $drc_file
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_file -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            drc_markers $drc_file
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-            error $message
-        }
-        set destroyed 0
-        if {$attempt == 1} {
-            foreach {match pin} $pins {
-                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-                if {$inst eq "NULL"} {
-                    utl::error FLW 103 "DRT-1231 names pin $pin, whose cell is not in the block"
-                }
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                        incr destroyed
-                    }
-                }
-            }
-            utl::warn FLW 104 [format "ECO route attempt %d stopped with DRT-1231 on %s: %d nets of their cells routed again" \
-                $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
-        } else {
-            foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr destroyed
-                }
-            }
-            utl::warn FLW 106 [format "ECO route attempt %d stopped with DRT-1231 on %s: every wire destroyed (%d nets), routed again from the global guides" \
-                $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
-        }
-    }
-}
-
 set start [clock seconds]
 global_route -end_incremental
 kit_router_rules
-eco_detailed_route $::env(ECO_OUT).drc.rpt
+route_with_retry $::env(ECO_OUT).drc.rpt
 utl::info FLW 82 [format "ECO route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
 
 filler_placement $fill_cells

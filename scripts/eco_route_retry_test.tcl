@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # eco_route_retry_test.tcl
 # The routed ECO's further routes after DRT-1231
-# (eco_detailed_route in flow/eco.tcl), with the router replaced by a
+# (route_with_retry in flow/lib/route_retry.tcl), with the router replaced by a
 # stand-in that stops as the router did in rebuilds 15 and 17
 # ----------------------------------------------------------------------
 
@@ -23,14 +23,14 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# The procedures are taken from flow/eco.tcl as they stand
-set channel [open flow/eco.tcl]
+# The procedures are taken from flow/lib/route_retry.tcl as they stand
+set channel [open flow/lib/route_retry.tcl]
 set text [read $channel]
 close $channel
-foreach name {drc_markers eco_detailed_route} {
+foreach name {drc_markers route_with_retry} {
     set start [string first "proc $name " $text]
     if {$start < 0} {
-        puts "FAIL flow/eco.tcl has no $name"
+        puts "FAIL flow/lib/route_retry.tcl has no $name"
         exit 1
     }
     set end [string first "\n\}\n" $text $start]
@@ -38,7 +38,7 @@ foreach name {drc_markers eco_detailed_route} {
         set end [string first "\n\}\n" $text [expr {$end + 1}]]
     }
     if {$end < 0} {
-        puts "FAIL $name in flow/eco.tcl does not end"
+        puts "FAIL $name in flow/lib/route_retry.tcl does not end"
         exit 1
     }
     eval [string range $text $start [expr {$end + 2}]]
@@ -72,7 +72,7 @@ proc run_case {plan pins} {
     set ::calls 0
     set ::plan $plan
     set ::pins $pins
-    set failed [catch {eco_detailed_route $::drc_file} result]
+    set failed [catch {route_with_retry $::drc_file} result]
     return [list $failed $result $::calls]
 }
 set drc_file [file join [pwd] build eco_route_retry_test.drc.rpt]
