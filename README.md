@@ -24,7 +24,11 @@ arrive up to 34.2 ps ahead of it (limit 30 ps). **The block is therefore not
 signed off by the project**, and `signoff run --release` was not run. The
 release record is runs/release_1_1.rst.
 
-**Release 1.2 is being built from main.**
+A release run of main, rebuild 24 of commit 0f88234 with rebuild 25 beside
+it, stopped in the clock balance stage when the router met a pin without an
+access point (DRT-1231). Release 1.2 was therefore not made, and the two
+builds were equal through routing (runs/rebuild_24.rst). Main now retries
+that route as the ECO does (commit 8e46357).
 
 ## 2 Targets and results
 
@@ -63,17 +67,25 @@ The specification, the reference model, the RTL at `DISPARITY_CANDIDATES`
 check of the signoff command passes on rebuild 22. Of the project's own
 checks, the clock insertion delay, the skew, the scan flush of all eight
 chains, the four-state reset, the Vt mix and the utilization pass. The build
-repeats through routing (rebuilds 22 and 23). Each closed item is listed in
+repeats through routing (rebuilds 22 and 23, and again 24 and 25). The
+specification's floorplan section describes the placement that the flow
+builds, with its bus wire lengths (runs/floorplan_placement.rst). Each
+closed item is listed in
 runs/runs.rst, section 2.5.
 
 The two misses of the release run stand in signoff/pending under the keys
 below.
 
 - `clock_spread` holds the register spread, 39.7 ps at SS against 25 ps.
-  The clock balance stage on main gave 30.0 ps on a copy of rebuild 22's
-  route (run balance 2, commit 11cd7a3).
+  The clock balance stage gave 30.0 ps on a copy of rebuild 22's route (run
+  balance 2, commit 11cd7a3) and 32.3 ps at SS with 34.9 ps at FF with the
+  budget aims of 0f88234 (run balance 3). The full-size gain-grid taps hold
+  it.
 - `clock_sram_early` holds the SRAM clock lead, 34.2 ps at SS against
   30 ps. Run balance 2 gave 27.2 ps.
+
+The clock balance stage has not yet completed in a full run, and the repeat
+of the build is tested through routing only.
 
 Every open point is listed with its cause in runs/runs.rst, section 2.6.
 The points beside these two miss no target.
