@@ -1347,17 +1347,17 @@ light a load, so the taps are also offered the RVT delay cells ``HB2xp67`` to
 ``HB4xp67``.
 
 The routed tree is trimmed once more before the timing ECO, on the extracted
-routed database, at SS and FF. The aims lie inside the budgets below by the
-5 to 7 ps that a routed result departed from its prediction. A tap whose
+routed database, at SS and FF. The aims lie inside the budgets below by the 5
+to 7 ps that a routed result departed from its prediction. A tap whose
 registers reach more than 18 ps from the register mean takes the size that
 brings them nearest it, in two passes. A tap still early beyond 18 ps in its
 slowest usable size gets a delay cell at its input, and a leaf driver whose own
 registers reach beyond 18 ps is sized too. An SRAM branch whose lead lies
-outside 5 to 25 ps takes the last-buffer size nearest 15 ps. A change is kept only if it
-gains at least 3 ps at the worse corner. Only the changed drivers are
-legalized, and only their nets are routed again. A route that stops on a pin without
-an access point is retried as in the timing ECO, and markers that the retry
-leaves are repaired by a second route in a session of its own.
+outside 5 to 25 ps takes the last-buffer size nearest 15 ps. A change is kept
+only if it gains at least 3 ps at the worse corner. Only the changed drivers
+are legalized, and only their nets are routed again. A route that stops on a
+pin without an access point is retried as in the timing ECO, and markers that
+the retry leaves are repaired by a second route in a session of its own.
 
 The tree is held to the targets below at every corner. They are measured by the
 project's clock script over all register and macro clock pins.
