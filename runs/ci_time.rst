@@ -144,3 +144,8 @@ Run ci 9 repeated it on commit 29b9e26, which adds ``make
 check-balance-stops`` to the layout checks, at the lowest priority beside the two 8-thread release builds
 (rebuilds 24 and 25) and a 3-thread balance run: ``.ci/run`` in a clean
 clone with an empty home folder passed in 1,243 s (20 min 43 s).
+
+Run ci 10 repeated it on commit 98bb732, which moves the route retry after
+DRT-1231 into flow/lib/route_retry.tcl for the ECO and the balance stage, at
+the lowest priority beside a 14-thread balance run: ``.ci/run`` in a clean
+clone with an empty home folder passed in 1,273 s (21 min 13 s).
