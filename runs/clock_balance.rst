@@ -397,3 +397,73 @@ front of a strip tap that is a short level 3 net. In front of an SRAM
 branch's last buffer it is the long branch net. Commit 0f88234, the commit
 of the release builds, still puts delay cells at the branches. Main drops
 them after it, and the branches are sized only, as in run balance 2.
+
+10 Rebuild 24's route with the route retry (balance 5)
+======================================================
+
+The stage of commit 8e46357 ran through flow/clock_balance.sh on a copy of
+rebuild 24's routed database (5_route.odb of 0f88234, the route on which
+the release run stopped), 14 threads, alone on the machine but for a CI run
+at the lowest priority (78 min 48 s). It sizes the SRAM branches only. It
+made 24 trims and routed 41 nets again. The router stopped on the same pin
+as in rebuild 24, retried, and left 32 markers, which the second route in a
+session of its own removed:
+
+::
+
+    [ERROR DRT-1231] Pin gain_grid/_31632_/D does not have access point
+    [WARNING FLW-0104] route attempt 1 stopped with DRT-1231 on gain_grid/_31632_/D: 5 nets of their cells routed again
+    [INFO FLW-0133] route of 41 nets took 2599 s
+    [WARNING FLW-0144] 32 DRC markers left after the route, routed once more in a session of its own
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0145] route of the whole block took 1058 s
+
+Its report gives the figures below (ps, late arrivals with the derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - registers from their mean (25)
+     - 33.9
+     - 33.2
+     - 38.4
+     - 38.8
+   * - skew, registers and macros (80)
+     - 75.8
+     - 60.3
+     - 68.0
+     - 62.0
+   * - SRAM lead, most (30)
+     - 41.9
+     - 27.1
+     - 29.5
+     - 23.2
+   * - SRAM lead, least (at least 0)
+     - 22.7
+     - 11.5
+     - 19.6
+     - 16.9
+   * - setup worst slack at SS, hold at FF
+     - -35.7
+     - -34.5
+     - -2.3
+     - -1.6
+
+The SRAM lead now lies within its budget at both corners, and the branch
+sizes came within 1 ps of their prediction. The register spread does not
+move, because it is held by the late gain-grid taps at full size. The
+leaf-driver trims came 8 to 10 ps later than predicted, and the tap delay
+cells 3 to 7 ps later at SS and 5 to 14 ps later at FF. The ECO, the
+threshold-voltage recovery and the sign-off were not run on this
+5_balance.odb.
+
+::
+
+    clk_pix_tap_49_delay9249             delay        none                   BUFx3_ASAP7_75t_R          -24.8      15.3      17.9     -18.9      -7.5       6.1
+    window/pipe_gate.gate_clone_2        leaf         ICGx5_ASAP7_75t_SL     ICGx2_ASAP7_75t_SL         -14.7     -24.1     -14.8     -13.9     -25.3     -15.6
+    sram_clock_2_pin                     branch       BUFx6f_ASAP7_75t_SL    BUFx4_ASAP7_75t_SL          41.9      23.6      24.3      29.5      18.7      19.3

@@ -44,8 +44,11 @@ where the router did not stop.
 Commit 8e46357 moves the retry into flow/lib/route_retry.tcl, used by the ECO
 and by the balance stage. The balance stage then routes once more in a
 session of its own (step ``clean``) when markers are left, and stops only if
-that route leaves any. Run balance 5 tests it on rebuild 24's route
-(clock_balance.rst, section 10).
+that route leaves any. Run balance 5 ran it on a copy of rebuild 24's
+route (clock_balance.rst, section 10). The router stopped on the same pin,
+retried, and the second route removed the 32 markers left. The stage then
+brought the SRAM lead to 27.1 ps at SS and 23.2 ps at FF, while the register
+spread stayed at 33.2 ps and 38.8 ps.
 
 3 Figures up to the stop
 ========================

@@ -28,7 +28,8 @@ A release run of main, rebuild 24 of commit 0f88234 with rebuild 25 beside
 it, stopped in the clock balance stage when the router met a pin without an
 access point (DRT-1231). Release 1.2 was therefore not made, and the two
 builds were equal through routing (runs/rebuild_24.rst). Main now retries
-that route as the ECO does (commit 8e46357).
+that route as the ECO does (commit 8e46357), and its balance stage then
+routed rebuild 24's trims with no marker left (run balance 5).
 
 ## 2 Targets and results
 
@@ -82,7 +83,8 @@ below.
   budget aims of 0f88234 (run balance 3). The full-size gain-grid taps hold
   it.
 - `clock_sram_early` holds the SRAM clock lead, 34.2 ps at SS against
-  30 ps. Run balance 2 gave 27.2 ps.
+  30 ps. The balance stage of main gave 27.1 ps at SS and 23.2 ps at FF on
+  a copy of rebuild 24's route (run balance 5, commit 8e46357).
 
 The clock balance stage has not yet completed in a full run, and the repeat
 of the build is tested through routing only.
