@@ -118,6 +118,7 @@ are listed below.
 | `make signoff SIGNOFF_ARGS=--record` | the same, and runs/signoff.csv renewed from the run |
 | `make leakage RUN=NAME` | the power check before and after the recovery, and the tables of the leakage record |
 | `make clock-table` | the tap and leaf tables of a database (`CLOCK_DB`, `CLOCK_SPEF`) |
+| `make bus-wires` | unit centroids and main bus wire lengths of a placed database (`BUS_DB`) |
 | `make check-clock-compare` | the clock arrivals of two databases compared sink by sink (`CLOCK_A`, `CLOCK_B`) |
 | `scripts/stage_digests.py record build/flow` | every stage output with its digest |
 | `make check-stage-digests DIGESTS_A=a DIGESTS_B=b` | the first stage at which two builds differ |
