@@ -24,7 +24,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-route check-eco-rounds check-router-rules check-balance-stops check-stage-digests check-synth-repeat early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-router-rules check-balance-stops check-stage-digests check-synth-repeat early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -104,12 +104,17 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-route check-eco-rounds check-router-rules check-balance-stops check-synth-repeat early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-router-rules check-balance-stops check-synth-repeat early
 
 # The routed ECO's slew report parser takes its good case and must stop
 # on its bad one
 check-eco-slew:
 	$(OPENROAD) scripts/eco_slew_parse_test.tcl
+
+# The routed ECO's lookup of the pins and nets that the timer names, with
+# bus brackets, and its stops on a pin and a net not in the block
+check-eco-pins: place
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/eco_pin_names_test.tcl
 
 # The routed ECO's further routes after DRT-1231, with a stand-in router:
 # it must route again after a named pin, and stop on a pin whose cell is

@@ -38,13 +38,34 @@ proc parse_slew_report {text file} {
     return $violators
 }
 
-# Instance of a pin named inst/pin
+# Instance of a pin named inst/pin as the timer names it. The timer
+# gives bus brackets bare (gain_grid/node_buffer[0].entry[12]...) where
+# the database keeps them escaped, so the name is looked up through the
+# timer: the database's own lookup found no instance for such a pin and
+# stopped rebuilds 26 and 27 in the ECO.
 proc pin_inst {block pin_name} {
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
         utl::error FLW 85 "no instance for pin $pin_name"
     }
-    return $inst
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        utl::error FLW 85 "no instance for pin $pin_name"
+    }
+    return [$iterm getInst]
+}
+
+# Database net of a net named as the timer names it
+proc timer_net {net_name} {
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] != 1} {
+        utl::error FLW 146 "no net $net_name in the database"
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+        utl::error FLW 146 "no net $net_name in the database"
+    }
+    return $db_net
 }
 
 # Splits every net with loads over the slew limit; REPORT keeps the
@@ -64,7 +85,7 @@ proc split_slew_nets {report} {
     set count 0
     dict for {net_name pin_names} $by_net {
         set driver ""
-        foreach iterm [[$block findNet $net_name] getITerms] {
+        foreach iterm [[timer_net $net_name] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
