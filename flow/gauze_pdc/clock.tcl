@@ -451,6 +451,56 @@ foreach tap $taps {
 }
 utl::info FLW 71 "clk_pix: [llength $taps] taps, [llength $outside] leaf drivers beside the band"
 
+# A band level 3 net whose point collects the dense gain grid carried 19
+# taps and 76 fF, and its full-size buffer gave them 57 ps of slew where
+# a net of 6 taps gave 33. The registers behind its taps came up to
+# 34 ps after the register mean at SS and 38 ps at FF on routed wires
+# with every tap at full size (rebuild 26's route), which held the
+# register spread. A band level 3 net of more than level_3_load taps is
+# split at the median of the longer side of its taps' box: the half
+# nearer the buffer stays, and the other half hangs on a level 3 buffer
+# of its own at its centre, fed from the same level 2 net, so that every
+# leaf driver keeps the same number of levels below the root.
+set level_3_load 10
+foreach buffer $band_level_3 {
+    set below {}
+    foreach sink [net_sinks [[clock_output $buffer] getNet]] {
+        if {[[lindex $sink 0] getInst] in $taps} {
+            lappend below $sink
+        }
+    }
+    if {[llength $below] <= $level_3_load} {
+        continue
+    }
+    set xs [lmap sink $below {lindex $sink 1}]
+    set ys [lmap sink $below {lindex $sink 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $below]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [inst_centre $buffer] buffer_x buffer_y
+    set far ""
+    set far_distance -1
+    foreach group $halves {
+        lassign [sinks_centre $group] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance > $far_distance} {
+            set far $group
+            set far_distance $distance
+        }
+    }
+    lassign [sinks_centre $far] x y
+    set name_3 clk_pix_h3_[llength $level_3]
+    set split [place_cell $tree_buffer $name_3 $x $y]
+    [$split findITerm A] connect [[$buffer findITerm A] getNet]
+    [$split findITerm Y] connect [clock_net $name_3]
+    move_pins [lmap sink $far {lindex $sink 0}] [[$split findITerm Y] getNet]
+    lappend level_3 $split
+    utl::info FLW 147 [format "%s: %d taps, %d moved to %s at (%.1f, %.1f)" [$buffer getName] \
+        [llength $below] [llength $far] $name_3 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # ----------------------------------------------------------------------
 # Control clock tree
 # ----------------------------------------------------------------------
