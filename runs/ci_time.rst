@@ -149,3 +149,8 @@ Run ci 10 repeated it on commit 98bb732, which moves the route retry after
 DRT-1231 into flow/lib/route_retry.tcl for the ECO and the balance stage, at
 the lowest priority beside a 14-thread balance run: ``.ci/run`` in a clean
 clone with an empty home folder passed in 1,273 s (21 min 13 s).
+
+Run ci 11 repeated it on commit 7ef2ae4, which adds ``make check-eco-pins``
+to the layout checks, at a lower priority beside rebuilds 29 and 30 on a
+newly booted machine: ``.ci/run`` in a clean clone with an empty home folder
+passed in 964 s (16 min 4 s).

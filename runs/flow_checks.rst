@@ -82,6 +82,17 @@ The inputs and the lines that the checks printed are listed below.
        in flow/lib/asap7.tcl the test's good case failed
      - ``[ERROR FLW-0107] the kit's V1 layer has 2 cut spacing rules, not
        one``
+   * - the ECO's lookup of a pin and a net that the timer names (FLW-0085
+       and FLW-0146, pin_inst and timer_net in flow/lib/eco_slew.tcl)
+     - a pin and a net not in the block (``make check-eco-pins``,
+       scripts/eco_pin_names_test.tcl, which also checks that a pin of a
+       cell with bus brackets in its name, named as the timer names it,
+       gives that cell and its net); with the lookup of commit ec439b6,
+       which stopped rebuilds 26 and 27, the bracket case failed with
+       FLW-0085
+     - ``[ERROR FLW-0085] no instance for pin no_such_unit/no_such_cell/A``
+       and ``[ERROR FLW-0146] no net no_such_unit/no_such_net in the
+       database``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check
