@@ -76,7 +76,14 @@ beside other runs and at a lower priority. The balance stage chose its
 trims; its route was stopped at 15:42 by the kernel's out-of-memory killer
 while four runs shared the machine's 47 GB, so the ECO, the
 threshold-voltage recovery and the final figures of this tree were not
-reached. The figures below are those of the balance stage's extraction of
+reached. A second attempt ran the balance stage again from the same route,
+with the ECO's pin lookup of commit e4805e1 in place. It made the same 11
+trims and routed their 20 nets in 3,068 s, past one DRT-1231 stop on
+``gain_grid/_29522_/SE`` and its retry, and left 551 markers, where the
+release tree's balance route left 32. Its route of the whole block in a
+session of its own was stopped at 18:28 to leave the machine to the release
+run's sign-off, so the balanced figures of this tree were not measured
+either. The figures below are those of the balance stage's extraction of
 the routed database, before and (predicted) after its trims, beside the
 same figures of rebuild 26, whose route is the release tree's.
 
@@ -141,7 +148,8 @@ branches are at their smallest buffer.
   as it sizes the taps, so that the late gain-grid nets take their
   headroom.
 - Run the split tree through the balance route, the ECO and the final
-  figures on a machine that runs at most two routes at once.
+  figures on a machine that runs at most two routes at once, and read
+  why its balance route left 551 markers where the release tree's left 32.
 - Find the SRAM branch that holds the largest lead on the split tree
   and give it the delay that its figure asks for, since the branches are
   at their smallest buffer.
