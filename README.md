@@ -32,8 +32,9 @@ Main has moved on from the release commit with a clock-stage change that is
 not in release 1.2: a level 3 H-tree net of more than 10 taps is split onto a
 second buffer. On the release's placement it took the routed register spread
 before the balance stage from 33.9 to 26.5 ps at SS and from 38.4 to 26.7 ps
-at FF (run split 1, runs/clock_level3_split.rst); it has not yet run through
-the ECO.
+at FF, and to 27.3 and 28.4 ps after the balance stage, with the SRAM lead
+then at 31.7 ps at SS (run split 1, runs/clock_level3_split.rst); it has not
+yet run through the ECO.
 
 ## 2 Targets and results
 
