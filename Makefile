@@ -24,7 +24,7 @@ PICTURE_LIBS := flow/gauze_pdc/setup.tcl flow/lib/pictures.tcl flow/png_palette.
 # Cores of the function checks while the flow runs beside them on 8
 CI_SIGNOFF_JOBS ?= 6
 
-.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-balance-route check-timing-correlation check-router-rules check-balance-stops check-stage-digests check-synth-repeat timing-correlation early ci ci-function ci-layout signoff leakage clean
+.PHONY: all synth floorplan place picture ir-picture check-floorplan check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-balance-route check-clock-wires check-timing-correlation check-router-rules check-balance-stops check-stage-digests check-synth-repeat timing-correlation early ci ci-function ci-layout signoff leakage clean
 
 all: place
 
@@ -104,7 +104,7 @@ ci-function:
 	$(MAKE) check-reset
 
 ci-layout: place
-	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-balance-route check-timing-correlation check-router-rules check-balance-stops check-synth-repeat early
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-balance-route check-clock-wires check-timing-correlation check-router-rules check-balance-stops check-synth-repeat early
 
 # The routed ECO's slew report parser takes its good case and must stop
 # on its bad one
@@ -149,6 +149,20 @@ check-timing-correlation:
 	        echo "FAIL timing_correlation.py accepted $$bad.csv" >&2; exit 1; \
 	    fi; \
 	    echo "PASS timing_correlation.py refused $$bad.csv"; \
+	done
+
+# The ECO's clock tree stop (scripts/clock_wires.py) passes an equal tree
+# and must stop on a moved wire, a wire left FIXED, a moved cell, a missing net and an
+# unparsed line
+check-clock-wires:
+	$(PYTHON) scripts/clock_wires.py tests/cases/clock_wires/before.txt tests/cases/clock_wires/same.txt > /dev/null
+	@echo "PASS clock_wires.py passed same.txt"
+	@for bad in wire_moved wire_fixed cell_moved net_missing unparsed; do \
+	    if $(PYTHON) scripts/clock_wires.py tests/cases/clock_wires/before.txt \
+	           tests/cases/clock_wires/$$bad.txt > /dev/null 2>&1; then \
+	        echo "FAIL clock_wires.py accepted $$bad.txt" >&2; exit 1; \
+	    fi; \
+	    echo "PASS clock_wires.py refused $$bad.txt"; \
 	done
 
 # The ECO's round loop with a stand-in openroad: markers left by a round's

@@ -34,6 +34,7 @@ balance: route
 # Timing repair on the extracted routed design, a round at a time
 eco: balance
 	$(STAGE) eco --inputs $(BUILD)/5_balance.odb $(SDC) flow/eco.sh flow/eco.tcl $(SETUP) $(STAGE_LIBS) flow/lib/fill.tcl flow/lib/route_retry.tcl flow/lib/eco_slew.tcl \
+	    flow/lib/clock_hold.tcl scripts/clock_wires.tcl scripts/clock_wires.py \
 	    --outputs $(BUILD)/6_eco.odb $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.spef -- \
 	    env FLOW_BUILD=$(BUILD) flow/eco.sh
 

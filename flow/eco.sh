@@ -55,3 +55,19 @@ done
 echo "ECO: $round rounds, final figures $(cat "$build/6_eco.round$round.figures") (setup ps, hold ps, slew, capacitance), $(markers "$round") router markers"
 ECO_STEP=write ECO_IN=$database openroad_step $build/6_eco.write.log
 cp "$build/6_eco.round$round.spef" "$build/6_eco.spef"
+
+# Stage stop: every clock net keeps the wire, and every cell on a clock net
+# the master and place, that the balance stage gave it. The clock nets are
+# the timer's on 5_balance.odb; 6_eco.odb is read with the same names.
+DATABASE=$build/5_balance.odb OUT=$build/6_eco.clock_before.txt \
+    openroad -no_init -exit -log "$build/6_eco.clock_before.log" scripts/clock_wires.tcl
+awk '$1 == "net" { print $2 }' "$build/6_eco.clock_before.txt" > "$build/6_eco.clock_nets.txt"
+DATABASE=$build/6_eco.odb NETS=$build/6_eco.clock_nets.txt OUT=$build/6_eco.clock_after.txt \
+    openroad -no_init -exit -log "$build/6_eco.clock_after.log" scripts/clock_wires.tcl
+if ! python3 scripts/clock_wires.py "$build/6_eco.clock_before.txt" "$build/6_eco.clock_after.txt" \
+        > "$build/6_eco.clock_wires.txt"; then
+    cat "$build/6_eco.clock_wires.txt" >&2
+    echo "ECO: the clock tree differs from the balance stage's (6_eco.clock_wires.txt)" >&2
+    exit 1
+fi
+tail -n 1 "$build/6_eco.clock_wires.txt"

@@ -18,6 +18,7 @@ source flow/lib/reports.tcl
 source flow/lib/fill.tcl
 source flow/lib/route_retry.tcl
 source flow/lib/eco_slew.tcl
+source flow/lib/clock_hold.tcl
 
 set_thread_count $threads
 suppress_message STA 1212
@@ -108,6 +109,49 @@ proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+# The clock tree stays as the balance stage left it. The kit's dont_use
+# list (SDF*, ICG*) already keeps repair from resizing or swapping a flop
+# or clock gate. The clock nets, and the buffers whose every signal pin is
+# on one, are marked dont_touch for the repair, so that no repair buffers
+# a clock net or resizes a clock buffer; a flop, clock gate or macro is not
+# marked, since a dont_touch load takes no buffer on its data pins
+# (RSZ-3017). The route then holds the clock wires (flow/lib/clock_hold.tcl).
+# Marks that were already set stay after the repair.
+set tree_nets [clock_nets]
+set tree_net_names {}
+foreach net $tree_nets {
+    dict set tree_net_names [$net getName] 1
+}
+set tree_marks {}
+foreach net $tree_nets {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend tree_marks $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_only 1
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin_net [$pin getNet]
+            if {$pin_net eq "NULL" || ![dict exists $tree_net_names [$pin_net getName]]} {
+                set clock_only 0
+                break
+            }
+        }
+        if {$clock_only} {
+            $inst setDoNotTouch 1
+            lappend tree_marks $inst
+        }
+    }
+}
+utl::info FLW 167 "[llength $tree_nets] clock nets: [llength $tree_marks] nets and buffers of the tree marked dont_touch for the repair"
+
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -127,6 +171,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 5
 set_dont_use $kit_dont_use
 set_case_analysis 0 [get_ports scan_en]
+foreach object $tree_marks {
+    $object setDoNotTouch 0
+}
 
 # Cells that repair left alone are locked while the new and resized ones
 # are legalized, so that no routed cell moves
@@ -149,31 +196,58 @@ check_placement -verbose
 # Routing of the changed nets
 # ----------------------------------------------------------------------
 
-# Every net on a new, resized, moved or reconnected cell is routed again,
-# and so is every net that such a cell was on before repair, since a pin
-# that repair moves off a net would otherwise keep that net's wire. Every
+# Every net on a new, resized or moved cell is routed again, and so is
+# every net that such a cell was on before repair, since a pin that repair
+# moves off a net would otherwise keep that net's wire. A cell that keeps
+# its master and place but has a pin on another net (a flop or clock gate
+# behind a new hold buffer) has only the nets of those pins routed again:
+# all its nets were, up to release 1.3, and with them the clock net of
+# every flop that took a hold buffer (runs/eco_clock_hold.rst). Every
 # surviving net of a removed buffer, which now has the buffer's loads, is
-# routed again too.
+# routed again too. A clock net in that set stops the ECO, since the tree
+# must keep the balance stage's wires.
 set nets {}
+set net_causes {}
 set changed_cells 0
+set reconnected_cells 0
+proc add_net {net_name cause} {
+    upvar nets nets net_causes net_causes block block
+    if {$net_name eq ""} {
+        return
+    }
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net_name $net
+        dict lappend net_causes $net_name $cause
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    set state [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
         continue
     }
     incr changed_cells
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange $state 0 1]} {
+        incr reconnected_cells
+        foreach old [lindex [dict get $before $name] 2] new [lindex $state 2] {
+            if {$old ne $new} {
+                add_net $old "$name reconnected"
+                add_net $new "$name reconnected"
+            }
+        }
+        continue
+    }
+    set cause [expr {[dict exists $before $name] ? "$name resized or moved" : "$name new"}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+        if {$net ne "NULL"} {
+            add_net [$net getName] $cause
         }
     }
     if {[dict exists $before $name]} {
         foreach net_name [lindex [dict get $before $name] 2] {
-            set net [$block findNet $net_name]
-            if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
-                dict set nets $net_name $net
-            }
+            add_net $net_name $cause
         }
     }
 }
@@ -184,24 +258,35 @@ dict for {name state} $before {
     }
     incr removed_cells
     foreach net_name [lindex $state 2] {
-        set net [$block findNet $net_name]
-        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
-            dict set nets $net_name $net
-        }
+        add_net $net_name "$name removed"
     }
+}
+set clock_hits {}
+foreach net $tree_nets {
+    if {[dict exists $net_causes [$net getName]]} {
+        lappend clock_hits "[$net getName] ([join [lsort -unique [dict get $net_causes [$net getName]]] {, }])"
+    }
+}
+if {[llength $clock_hits]} {
+    set hits_file [open $::env(ECO_OUT).clock_nets.txt w]
+    puts $hits_file [join $clock_hits "\n"]
+    close $hits_file
+    utl::error FLW 168 "[llength $clock_hits] clock nets would be routed again: [join [lrange $clock_hits 0 9] {; }]"
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d removed, %d nets to route again" \
-    $changed_cells $removed_cells [dict size $nets]]
+utl::info FLW 81 [format "ECO repair: %d cells new, resized or moved, %d reconnected, %d removed, %d nets to route again" \
+    [expr {$changed_cells - $reconnected_cells}] $reconnected_cells $removed_cells [dict size $nets]]
 
 set start [clock seconds]
 global_route -end_incremental
 kit_router_rules
+set held [hold_clock_nets $tree_nets]
 route_with_retry $::env(ECO_OUT).drc.rpt
+release_clock_nets $held
 utl::info FLW 82 [format "ECO route of %d nets took %d s" [dict size $nets] [expr {[clock seconds] - $start}]]
 
 filler_placement $fill_cells

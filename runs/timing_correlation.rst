@@ -57,12 +57,11 @@ time:
 ``make check-timing-correlation`` shows that the join fails on a file without
 the start kind column, on an unparsed value and on a missing file.
 
-The figures below come from the release run, rebuild 31 (commit a4f0c40).
-The place, cts, grt and routed views were timed on run A's databases,
-which are equal byte for byte to rebuild 31's (3_place.odb d97cf27a,
-4_cts.odb ea8f0875, 5_route.odb 7b7b048e). The balanced and final views
-were timed on rebuild 31's own. The placement is that of releases 1.1 to
-1.3.
+The figures below come from the release run, rebuild 31 (commit a4f0c40),
+all six views timed on its own databases with the script of this record's
+commit (3,000 worst endpoints of each path group, 3,604 paths). The
+placement is that of releases 1.1 to 1.3. Up to commit 5920999 the spef
+views read the SDC before the SPEF; section 2 gives what that changed.
 
 2 Worst slack by view
 =====================
@@ -75,17 +74,33 @@ cts       +1.1 ps      register paths; -15.0 ps from the rst_pix_n port
 grt       -23.9 ps     after the route stage's repair at global route
 routed    -32.1 ps     line_buffer/_7176_ to an SRAM address pin
 balanced  -13.0 ps     after the clock balance stage
-final     -5.5 ps      gain_grid/_31748_ to the output port scan_out[6]
+final     +4.7 ps      gain_grid/_31748_ to the output port scan_out[6]
 ========  ===========  =================================================
 
-The final view's worst path ends on an output port, which the sign-off
-times at +4.7 ps, and the flow's own final report at +5.1 ps. The
-difference of about 10 ps between this script and the other two on that
-path was not traced. Output ports take no part in the by-kind medians
-below, apart from the "other" row.
+**Agreement with the sign-off.** The final view's worst path ends on an
+output port. Up to commit 5920999 the script read it at -5.5 ps, where the
+sign-off reads +4.7 ps on the same database. The cause was the order of
+reading: the SDC's port budgets count from the register that the sign-off
+helper at_mean_arrival finds nearest the mean clock arrival when the SDC
+is read, and the script read the SDC before the SPEF, so the reference
+was chosen on unextracted wires. The sign-off reads its SPEF first
+(its timing/func/SS/sta.tcl). The spef views now read the SPEF first too.
+With that change, the final view of rebuild 31's 6_final.odb was compared
+endpoint by endpoint with the setup slacks of the sign-off's
+timing/func/SS/sta.tsv of the same run:
 
-From the balanced view to the final one, the median path loses 73.5 ps,
-all of it in cell delay (+74.3 ps). That is the threshold-voltage recovery
+- with the views' SS SPEF (views/gauze_pdc.SS.spef): the 20 worst
+  endpoints of either list agree to 0.0 ps (scan_out[6] +4.70 ps,
+  gain_grid/_31746_/D +5.06 ps, line_buffer/_7527_/D +5.08 ps, ...);
+- with the sign-off's own SS SPEF: the same, 0.0 ps.
+
+Derates, the SPEF corner, clock reconvergence credit and the macro derate
+needed no change: both read the same SDC with its derates, at SS alone.
+Register-to-register paths did not move with the change; only paths that
+start or end on a port did.
+
+From the balanced view to the final one, the median path loses 73.3 ps,
+all of it in cell delay (+74.0 ps). That is the threshold-voltage recovery
 spending slack on RVT cells, as it is meant to.
 
 3 Where slack is lost
@@ -111,25 +126,25 @@ routed view, the medians by kind are these:
 ========  ======  =====  =====  =====  =====  =====  =======  ======
 kind      view    slack  clock  rest   cell   wire   wire fF  pin fF
 ========  ======  =====  =====  =====  =====  =====  =======  ======
-register  place   84.2   0.0    850.1  657.1  99.3   90.1     33.5
-register  cts     62.5   -49.9  876.2  655.6  101.8  98.2     33.4
-register  grt     59.5   -48.5  878.2  683.1  76.9   100.7    34.2
-register  routed  20.6   -45.6  876.9  729.1  84.5   86.0     32.5
+register  place   84.6   0.0    850.0  657.0  100.3  90.3     33.5
+register  cts     62.5   -48.8  876.1  655.0  101.7  97.8     33.5
+register  grt     59.8   -48.1  878.2  682.6  76.9   100.6    34.3
+register  routed  20.6   -45.6  877.0  728.9  84.5   85.9     32.4
 macro     place   43.6   -25.0  832.0  584.3  185.9  111.8    36.0
 macro     cts     29.3   -62.0  852.3  578.5  183.7  111.1    35.2
 macro     grt     40.5   -66.7  852.7  581.0  152.3  128.3    36.7
 macro     routed  16.2   -61.5  851.3  564.5  217.5  137.1    36.2
 ========  ======  =====  =====  =====  =====  =====  =======  ======
 
-There are 79 register endpoints, 20 SRAM inputs and 1 other endpoint.
+There are 80 register endpoints and 20 SRAM inputs.
 
 Register paths (flop D pins):
 
-- They lose 21.7 ps from place to cts. The clock part loses 49.9 ps and the
+- They lose 22.1 ps from place to cts. The clock part loses 48.8 ps and the
   reconvergence credit returns 26.1 ps.
-- They lose 38.9 ps from grt to routed, at the same depth. Cell delay rises
-  by 46.0 ps, while the wire capacitance that the path's cells drive falls
-  from 100.7 to 86.0 fF.
+- They lose 39.2 ps from grt to routed, at the same depth. Cell delay rises
+  by 46.3 ps, while the wire capacitance that the path's cells drive falls
+  from 100.6 to 85.9 fF.
 - The extracted wires therefore load the drivers less than the estimate,
   but deliver slower edges to the next cell. That points to the resistance
   of the routed M2 and M3 segments and their via stacks, which the
@@ -154,11 +169,11 @@ SRAM inputs (address, data and write enables):
 Between the placed and the extracted database, the 100 worst endpoints lose
 these medians:
 
-- **Registers: 63.6 ps.**
+- **Registers: 64.0 ps.**
 
-  - 21.7 ps go at the clock tree: the derates on the built tree, less the
+  - 22.1 ps go at the clock tree: the derates on the built tree, less the
     reconvergence credit.
-  - 38.9 ps go between global route and extraction. The estimate is
+  - 39.2 ps go between global route and extraction. The estimate is
     optimistic for exactly these paths, though not for the typical one.
 
 - **SRAM inputs: 27.4 ps.**
@@ -177,15 +192,15 @@ a new topology as the cause.
 
 - **Route stage (flow/route.tcl).** The repair at global route takes
   ``route_setup_margin`` = 10 ps. A margin of 40 ps would carry the median
-  loss from global route to extraction of the 79 worst register endpoints
-  (38.9 ps). The block's worst slack moved from -23.9 ps at global route to
+  loss from global route to extraction of the 80 worst register endpoints
+  (39.2 ps). The block's worst slack moved from -23.9 ps at global route to
   -32.1 ps extracted.
 - **Placement stage (flow/place.tcl).** Two settings would serve:
 
   - the SRAM clock pins' latency of -25 ps could go to -42 ps for setup,
     the effective lead after derates and credit on the SRAM inputs;
   - ``setup_margin`` (0 ps at placement and clock stage) could go to 20 ps,
-    for the 21.7 ps that register paths lose when the ideal clock gives
+    for the 22.1 ps that register paths lose when the ideal clock gives
     way to the derated tree.
 - **Wire model.** A capacitance scale is not supported: the extracted wire
   capacitance of the worst paths is lower than estimated. A resistance

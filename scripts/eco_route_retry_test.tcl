@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 set channel [open flow/lib/route_retry.tcl]
 set text [read $channel]
 close $channel
-foreach name {drc_markers route_with_retry} {
+foreach name {drc_markers wire_held route_with_retry} {
     set start [string first "proc $name " $text]
     if {$start < 0} {
         puts "FAIL flow/lib/route_retry.tcl has no $name"

@@ -13,7 +13,7 @@
 #          the route stage's layers and adjustments, wires estimated
 #          from it
 #   spef   DATABASE is routed, with the extracted parasitics of SPEF
-# OUT is the CSV written; PATHS the number of worst endpoints (2000).
+# OUT is the CSV written; PATHS the number of worst endpoints of each path group (3000).
 
 source flow/gauze_pdc/setup.tcl
 source flow/lib/views.tcl
@@ -39,7 +39,7 @@ if {![file exists $::env(DATABASE)]} {
 if {$view eq "spef" && (![info exists ::env(SPEF)] || ![file exists $::env(SPEF)])} {
     refuse "the spef view needs SPEF, an existing file"
 }
-set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 2000}]
+set count [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 3000}]
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 suppress_message STA 1212
@@ -48,6 +48,15 @@ read_kit_liberty SS
 read_db $::env(DATABASE)
 if {$view ne "place"} {
     set ::clock_tree_built 1
+}
+# The SDC's port budgets count from the register that the sign-off
+# helper at_mean_arrival finds nearest the mean clock arrival when the SDC
+# is read. The sign-off reads the extracted parasitics first; so does the
+# spef view, which otherwise put the reference elsewhere and read
+# scan_out[6] 10.2 ps worse than the sign-off on rebuild 31's final
+# database (runs/timing_correlation.rst).
+if {$view eq "spef"} {
+    read_spef $::env(SPEF)
 }
 read_checked_sdc constraints/$design.func.sdc
 set_kit_rc
@@ -70,7 +79,6 @@ switch $view {
         estimate_parasitics -global_routing
     }
     spef {
-        read_spef $::env(SPEF)
     }
 }
 

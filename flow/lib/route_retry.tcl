@@ -14,8 +14,8 @@
 # own removed all 239 (rebuild 17), so eco.sh runs another round while
 # markers are left, and the clock balance stage routes once more in a
 # session of its own. A second stop is followed by a last route with
-# every signal and clock wire destroyed and every global guide kept, and
-# a third stop ends the route.
+# every signal and clock wire destroyed (but the held ones) and every
+# global guide kept, and a third stop ends the route.
 proc drc_markers {drc_file} {
     if {![file exists $drc_file]} {
         utl::error FLW 105 "the router wrote no marker file $drc_file"
@@ -24,6 +24,15 @@ proc drc_markers {drc_file} {
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     return $markers
+}
+
+# A wire that the ECO holds (encoded as FIXED, flow/lib/clock_hold.tcl)
+# is never destroyed here: the clock tree keeps its wires through the ECO
+proc wire_held {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    $decoder next
+    return [expr {[$decoder getWireType] eq "FIXED"}]
 }
 
 proc route_with_retry {drc_file} {
@@ -50,7 +59,8 @@ proc route_with_retry {drc_file} {
                 }
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" &&
+                        ![wire_held [$net getWire]]} {
                         odb::dbWire_destroy [$net getWire]
                         incr destroyed
                     }
@@ -60,7 +70,7 @@ proc route_with_retry {drc_file} {
                 $attempt [join [lmap {match pin} $pins {set pin}] ", "] $destroyed]
         } else {
             foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                if {![$net isSpecial] && [$net getWire] ne "NULL" && ![wire_held [$net getWire]]} {
                     odb::dbWire_destroy [$net getWire]
                     incr destroyed
                 }
