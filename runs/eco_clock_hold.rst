@@ -162,10 +162,49 @@ Stop seen to fail and to pass:
 3 Fixed ECO
 ===========
 
-Run hold 5 ran flow/eco.sh of this record's commit from rebuild 31's
-5_balance.odb (c10750e3), 8 threads.
+Run hold 5 ran flow/eco.sh of commit 277c5b7 (the code of this record)
+from rebuild 31's 5_balance.odb (c10750e3), 8 threads, 20 minutes in all.
+Its tool lines:
 
-RESULTS
+::
+
+    [INFO FLW-0080] extracted: setup -13.0 ps at SS, hold -10.0 ps at FF, 10 slew and 0 capacitance violations
+    [INFO FLW-0167] 751 clock nets: 921 nets and buffers of the tree marked dont_touch for the repair
+    [INFO FLW-0081] ECO repair: 117 cells new, resized or moved, 215 reconnected, 0 removed, 233 nets to route again
+    [INFO FLW-0165] 751 clock nets held for the route (wires encoded as FIXED)
+    [INFO FLW-0169] 751 clock nets released after the route (wires encoded as ROUTED)
+    [INFO FLW-0082] ECO route of 233 nets took 677 s
+    [INFO FLW-0083] ECO route left 0 DRC markers
+    [INFO FLW-0080] extracted: setup 14.0 ps at SS, hold 5.1 ps at FF, 0 slew and 0 capacitance violations
+    ECO: 1 rounds, final figures 14.0 5.1 0 0 (setup ps, hold ps, slew, capacitance), 0 router markers
+    PASS  clock tree unchanged: 751 wires and 9630 cells equal
+
+The repair is the same as rebuild 31's first round (the same 332 cells).
+Its route takes 233 nets in place of 717, 677 s in place of 1,601 s, with
+no DRT-1231 stop and no marker left, so the ECO needs one round where
+rebuild 31 needed three (about 65 minutes). Setup and hold close without
+any flop or clock gate resized, so balancing after the ECO was not needed.
+
+scripts/clock_report.tcl on run hold 5's 6_eco.odb with its extraction
+(6_eco.spef), beside rebuild 31's final database:
+
+====================================  ==============  ==============  =========
+figure                                run hold 5      rebuild 31      limit
+====================================  ==============  ==============  =========
+registers from their mean, SS / FF    23.7 / 24.7 ps  27.7 / 28.9 ps  25 ps
+skew, registers and macros, SS / FF   48.4 / 44.7 ps  52.3 / 48.9 ps  80 ps
+insertion, latest sink, SS / FF       313.7 / 228.9   317.7 / 233.1   350 ps
+SRAM lead, SS                         7.8 to 24.7 ps  7.8 to 24.6 ps  0 to 30
+SRAM lead, FF                         8.3 to 20.1 ps  8.2 to 20.0 ps  0 to 30
+clk_ctl mean from clk_pix mean        4.1 / 6.0 ps    4.1 / 5.9 ps    30 ps
+ECO setup at SS / hold at FF          +14.0 / +5.1    +14.7 / +5.0    0
+====================================  ==============  ==============  =========
+
+The register spread is that of the balance stage (23.7 ps at SS and 24.6 ps
+at FF on its own extraction), now kept through the ECO. The threshold-
+voltage recovery that follows changes no wire and no cell of the clock
+network. The release run of these figures on the final database is
+runs/release_1_4.rst.
 
 4 DRT-1231
 ==========
@@ -195,4 +234,6 @@ hour:
 
 That explains where the stop can come from, not why the stored access point
 is refused; the router's source was not read further. With the smaller
-routed-again set of section 2, RESULTS_DRT.
+routed-again set of section 2, the ECO's route of run hold 5 did not stop;
+the balance stage's route is unchanged and may still stop once, which its
+session loop handles (runs/balance_route.rst).

@@ -114,6 +114,20 @@ The inputs and the lines that the checks printed are listed below.
      - ``FAIL  ...bad_columns.csv: columns [...]``, ``FAIL
        ...bad_value.csv:2: unparsed line`` and ``FAIL  ...missing.csv:
        [Errno 2] No such file or directory``
+   * - the ECO's clock tree stop (flow/eco.sh with scripts/clock_wires.tcl
+       and scripts/clock_wires.py)
+     - pairs of tree files (tests/cases/clock_wires, ``make
+       check-clock-wires``): a moved wire, a wire left FIXED, a moved cell,
+       a missing net and an unparsed line must fail and an equal pair pass;
+       on real databases it fails on rebuild 31's 5_balance.odb against
+       its 6_eco.odb (117 wires differ) and passes in run hold 5's ECO
+       stage (eco_clock_hold.rst)
+     - ``FAIL  clock tree changed: 1 wires differ, 0 nets missing, 0 extra;
+       0 cells differ, 0 gone, 0 new``
+   * - the ECO's routed-again set (FLW-0168 in flow/eco.tcl)
+     - the routed-again set of commit 5920999, which routes every net of a
+       reconnected cell (run trace 1, from rebuild 31's 5_balance.odb)
+     - ``[ERROR FLW-0168] 110 clock nets would be routed again: ...``
 
 The supply check had also stopped a real run once, when the scan flops were
 created after the global connection (floorplan_grid.rst). The floorplan check

@@ -8,8 +8,9 @@ set -u
 scratch=${1:-build/eco_rounds_test}
 misses=0
 
-# case NAME EXPECTED-LAST-LINE PLAN...: EXPECTED is the start of the last
-# line of eco.sh's output, or FAIL when eco.sh must stop with an error
+# case NAME EXPECTED-LINE PLAN...: EXPECTED is the start of the round
+# summary line of eco.sh's output, which the clock tree stop's PASS line
+# must follow, or FAIL when eco.sh must stop with an error
 case_() {
     local name=$1 expected=$2
     shift 2
@@ -28,8 +29,9 @@ case_() {
             echo "FAIL $name: eco.sh accepted it: $last"
             misses=$((misses + 1))
         fi
-    elif [ $status -eq 0 ] && [ "${last#"$expected"}" != "$last" ]; then
-        echo "PASS $name: $last"
+    elif [ $status -eq 0 ] && printf '%s\n' "$output" | awk -v e="$expected" 'index($0, e) == 1 { f = 1 } END { exit !f }' &&
+         [ "${last#PASS  clock tree unchanged}" != "$last" ]; then
+        echo "PASS $name: $(printf '%s\n' "$output" | awk -v e="$expected" 'index($0, e) == 1')"
     else
         echo "FAIL $name: status $status, last line: $last"
         misses=$((misses + 1))
@@ -44,5 +46,6 @@ case_ "nothing to repair" "ECO: 0 rounds" PLAN_FIG_0="2 1 0 0"
 case_ "a repeated round ends the loop" "ECO: 2 rounds, final figures -1 1 0 0" \
     PLAN_FIG_0="-5 1 0 0" PLAN_FIG_1="-1 1 0 0" PLAN_MK_1=0 PLAN_FIG_2="-1 1 0 0" PLAN_MK_2=0
 case_ "no marker file" FAIL PLAN_FIG_0="-5 1 0 0" PLAN_FIG_1="2 1 0 0" PLAN_MK_1=none
+case_ "a clock wire moved" FAIL PLAN_FIG_0="-5 1 0 0" PLAN_FIG_1="2 1 0 0" PLAN_MK_1=0 PLAN_TREE=moved
 rm -rf "$scratch"
 exit $((misses > 0))
