@@ -161,3 +161,15 @@ checks, alone on a newly booted machine: ``.ci/run`` in a clean clone with
 an empty home folder passed in 537 s (8 min 57 s). A first try that called
 ``make ci`` directly, without ``.ci/run``, stopped at once, because pytest
 was not installed on the new machine; ``.ci/run`` installs it.
+
+Run ci 13 ran ``.ci/run`` on commit 277c5b7, which adds ``make
+check-clock-wires`` and the ECO's clock tree stop, beside the release run
+(rebuild 33) and the 8-thread ECO run hold 5. It **failed** after 519 s:
+``make check-eco-rounds`` stopped in every case with ``ECO_STEP: unbound
+variable``, because its stand-in openroad did not know the new stop's calls
+of scripts/clock_wires.tcl. The flow itself was not at fault.
+
+Run ci 14 repeated it on commit 5798f5e, which teaches the stand-in the
+stop and adds a case where a moved clock wire must fail the stage, at the
+lowest priority beside rebuilds 33 and 34: ``.ci/run`` in a clean clone
+with an empty home folder passed in 580 s (9 min 40 s).
