@@ -136,14 +136,14 @@ because the fakeram Liberty is typical only and the macros have no layout.
      - value
      - run
    * - total, sustained workload, TT
-     - 61.42 mW (about 88 mA on each rail)
-     - rebuild 30 (release 1.2)
+     - 60.85 mW (about 87 mA on each rail)
+     - rebuild 33 (release 1.4)
    * - of which SRAM macros (estimate)
      - 44.9 mW
-     - rebuild 30 (release 1.2)
+     - rebuild 33 (release 1.4)
    * - of which clock network
-     - 7.1 mW
-     - rebuild 30 (release 1.2)
+     - 6.5 mW
+     - rebuild 33 (release 1.4)
    * - SRAM powers counted for IR drop
      - 3.0 mW for each ``fakeram7_256x256``, 1.2 mW for ``fakeram_256x64``,
        0.8 mW for ``fakeram7_128x64``
@@ -170,14 +170,14 @@ The block's measured drop is listed below.
      - run
    * - ``VDD``
      - 3% (21 mV at 0.7 V)
-     - 1.65%, at ``clk_pix_leaf_55``
-     - rebuild 30 (release 1.2)
+     - 1.34%, at ``pd_locator/mask_memory.macro``
+     - rebuild 33 (release 1.4)
    * - ``VSS``
      - 3% (21 mV at 0.7 V)
-     - 1.92%, at ``clk_pix_tap_6``
-     - rebuild 30 (release 1.2)
+     - 1.88%, at ``clk_pix_tap_6``
+     - rebuild 33 (release 1.4)
 
-Both rails of release 1.2 stay within the block's 3%, so the parent's grid
+Both rails of release 1.4 stay within the block's 3%, so the parent's grid
 takes the chip's static budget less 3% on each rail.
 
 5 Clocks
@@ -206,12 +206,12 @@ below.
      - value
      - run
    * - ``clk_ctl`` mean against ``clk_pix`` mean
-     - 9.1 ps at SS, 18.8 ps at FF
-     - rebuild 30 (release 1.2)
+     - 4.1 ps at SS, 6.0 ps at FF
+     - rebuild 33 (release 1.4)
    * - mean clock arrival at the ``clk_pix`` port registers, as the sign-off
        clocks check measures it
-     - 276.7 ps at SS, 198.4 ps at FF
-     - rebuild 30 (release 1.2)
+     - 267.3 ps at SS, 188.9 ps at FF
+     - rebuild 33 (release 1.4)
 
 A ``clk_ctl`` pin edge later than the ``clk_pix`` edge by ``t`` takes ``t``
 from the hold slack of the paths from ``clk_pix`` to ``clk_ctl`` and from the
@@ -228,9 +228,9 @@ clock pair, until this table lists them.
 The Liberty views carry the block's insertion delay in their arcs, so the
 parent's clock tree balances each copy at its clock pins against the arcs of
 the views. The insertion delay target of the specification is at most 350 ps
-with 80 ps of skew. In release 1.2 the latest clock arrival was 334.3 ps at
-SS and 254.9 ps at FF, with 60.7 ps and 63.1 ps of skew over registers and
-SRAM clock pins (run rebuild 30, project clock script). A top balanced to the
+with 80 ps of skew. In release 1.4 the latest clock arrival was 313.7 ps at
+SS and 228.9 ps at FF, with 48.4 ps and 44.7 ps of skew over registers and
+SRAM clock pins (run rebuild 33, project clock script). A top balanced to the
 views of an earlier stage would be off by the difference, so the views of the
 final database are used.
 
@@ -263,7 +263,7 @@ interface document, section 5.
 
 Every flop is a scan flop on one of eight chains, stitched by placement
 order. The chain lengths below are those of the final netlist of run
-rebuild 30 (release 1.2), as the project's scan flush traced them.
+rebuild 33 (release 1.4), as the project's scan flush traced them.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +354,7 @@ parent must launch and capture within these budgets at SS.
 The ready inputs pass one mux level before their register, and their input
 delay is that of their interface. Port registers lie within 25 ps of the mean
 register arrival as specified, and the sign-off clocks check measured a port
-skew of 22.2 ps at SS in run rebuild 30 (release 1.2).
+skew of 16.8 ps at SS in run rebuild 33 (release 1.4).
 
 7.2 Shift mode
 --------------

@@ -40,20 +40,21 @@ estimate. The standard-cell figures rest on the kit's characterised Liberty.
 3 Results
 =========
 
-The figures below come from run rebuild 30, the release run of release 1.2:
-a clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit e4805e1,
-followed by ``make leakage RUN="rebuild 30"`` on its build folder, which runs
+The figures below come from run rebuild 33, the release run of release 1.4:
+a clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit 277c5b7,
+followed by ``make leakage RUN="rebuild 33"`` on its build folder, which runs
 the sign-off power check on the routed ECO database before the recovery and
-on the final database after it. The recovery raised 19,488 cells and took
-the standard-cell leakage on the workload from 220.4 uW to 59.7 uW, and the
-block's power check from 61.95 mW to 61.42 mW. The 880 SLVT cells left
-still give 83% of the standard-cell leakage; the clock network's 750 cells
+on the final database after it. The recovery raised 19,624 cells and took
+the standard-cell leakage on the workload from 217.1 uW to 55.5 uW, and the
+block's power check from 61.38 mW to 60.85 mW. The 821 SLVT cells left
+still give 82% of the standard-cell leakage; the cells of the clock network
 keep their flavour, as the tree design needs. In the flow's own timing,
-setup at SS went from +10.6 ps to +5.1 ps and hold at FF stayed at +5.0 ps,
+setup at SS went from +14.0 ps to +5.1 ps and hold at FF stayed at +5.1 ps,
 with the functional constraints and with scan_en free; the sign-off slack
-check of the same run then read +4.6 ps and +5.0 ps. The recovery routed
-no net again and left 0 router markers. Release 1.0 (run rebuild 16, commit
-42e0ef1) gave 221.7 uW and 60.4 uW, and the earlier flows 215.0 uW and
+check of the same run then read +2.7 ps and +5.1 ps. The recovery routed
+no net again and left 0 router markers. Release 1.2 (run rebuild 30,
+commit e4805e1) gave 220.4 uW and 59.7 uW, release 1.0 (run rebuild 16,
+commit 42e0ef1) 221.7 uW and 60.4 uW, and the earlier flows 215.0 uW and
 54.6 uW (run vt 8, rebuild 13 with three ECO rounds) and 336.4 uW and
 177.4 uW (run vt 6).
 
@@ -64,6 +65,6 @@ no net again and left 0 router markers. Release 1.0 (run rebuild 16, commit
 
 The recovery's own log gives the Liberty leakage of the standard cells at TT
 as the plain mean of each cell's leakage states, without the workload's
-activity: 289.0 uW before and 75.7 uW after in rebuild 30. Leakage at SS
+activity: 284.7 uW before and 70.2 uW after in rebuild 33. Leakage at SS
 and FF is not recorded, because the budget is set at the typical corner. The
 leakage of the SRAM macros is not judged against any limit.

@@ -203,8 +203,12 @@ ECO setup at SS / hold at FF          +14.0 / +5.1    +14.7 / +5.0    0
 The register spread is that of the balance stage (23.7 ps at SS and 24.6 ps
 at FF on its own extraction), now kept through the ECO. The threshold-
 voltage recovery that follows changes no wire and no cell of the clock
-network. The release run of these figures on the final database is
-runs/release_1_4.rst.
+network. The release run of release 1.4, rebuild 33 of commit 277c5b7, ran
+the same ECO (with the same outputs as run hold 5 at every figure above)
+and read on its final database, with the views' SPEF: registers from their
+mean 23.7 ps at SS and 24.7 ps at FF, skew 48.4 and 44.7 ps, latest
+insertion 313.7 and 228.9 ps, and from the sign-off setup +2.7 ps at SS
+and hold +5.1 ps at FF (runs/release_1_4.rst).
 
 4 DRT-1231
 ==========

@@ -94,6 +94,13 @@ timing/func/SS/sta.tsv of the same run:
   gain_grid/_31746_/D +5.06 ps, line_buffer/_7527_/D +5.08 ps, ...);
 - with the sign-off's own SS SPEF: the same, 0.0 ps.
 
+The final view of release 1.4's release run (rebuild 33's 6_final.odb
+with its views' SS SPEF) agrees with that run's sign-off to 0.01 ps on the
+20 worst endpoints of either list (control/_3957_/D from the rst_pix_n
+port, +2.74 ps). The tables committed with this record stay those of
+rebuild 31, the run the sections below discuss; rebuild 33's databases
+equal rebuild 31's up to the balance stage.
+
 Derates, the SPEF corner, clock reconvergence credit and the macro derate
 needed no change: both read the same SDC with its derates, at SS alone.
 Register-to-register paths did not move with the change; only paths that

@@ -14,98 +14,98 @@ application processor places it twice (main and ultra-wide camera).
 
 ## 1 Release
 
-Release 1.3 is commit a4f0c40. Its release run, rebuild 31, was one
+Release 1.4 is commit 277c5b7. Its release run, rebuild 33, was one
 `make signoff SIGNOFF_ARGS=--record` of that commit from a clean clone on 8
-threads (3 h 0 min). It ended in **SIGNOFF PASS**, and runs/signoff.csv is
-its figure record. A second clean build of the same commit, rebuild 32,
-gave outputs equal byte for byte at every stage from synthesis through GDS
-and the views.
+threads (2 h 18 min). It ended in **SIGNOFF PASS**, and every one of the
+project's own checks passed at SS and FF; runs/signoff.csv is its figure
+record. A second clean build of the same commit, rebuild 34, gave outputs
+equal byte for byte at every stage from synthesis through GDS and the
+views. The release bars, `signoff run signoff/gauze_pdc.toml --release`
+on rebuild 33's build folder (from a checkout of commit 5864574, whose flow
+inputs are the release commit's and whose signoff/pending is empty), gave
+`SIGNOFF PASS gauze_pdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
-The release adds three things since release 1.2 (commit e4805e1):
+The release keeps the balanced clock tree through the routed ECO, which
+had moved it in release 1.3 (runs/eco_clock_hold.rst):
 
-- the level 3 split of the clock tree;
-- a clock balance stage that also sizes the level 3 buffers and the heads
-  of the SRAM branches;
-- a balance route that ends its session on a router stop and routes again
-  in a session of its own.
+- the ECO routes again only the nets of pins that its repair moved, where
+  it had routed every net of a flop or clock gate behind a new buffer, its
+  clock net too;
+- the clock wires are held as fixed through the ECO's detailed route;
+- the ECO stage fails if any clock wire or clock cell differs from the
+  balance stage's database.
 
-The project's own clock check still misses one budget of the
-specification's clock section. Registers lie up to 27.7 ps at SS and
-28.9 ps at FF from their mean arrival (limit 25 ps), down from 33.7 and
-40.0 ps in release 1.2. The balance stage had left them at 23.7 and 24.6 ps;
-the routed ECO that follows moved them. **The block is therefore not signed
-off by the project**, and `signoff run --release` was not run.
+So the register spread of the specification's clock section, the one
+budget that release 1.3 missed, now passes: registers lie up to 23.7 ps at
+SS and 24.7 ps at FF from their mean (limit 25 ps), against 27.7 and
+28.9 ps in release 1.3. The ECO needs one round where it needed three.
 
-The release record is runs/release_1_3.rst. Releases 1.2 and 1.1 are
-recorded in runs/release_1_2.rst and runs/release_1_1.rst. Main after
-a4f0c40 adds records only, and scripts/timing_correlation.py's header
-line.
+The release record is runs/release_1_4.rst; releases 1.3 to 1.1 are
+recorded in runs/release_1_3.rst, runs/release_1_2.rst and
+runs/release_1_1.rst. Main after 277c5b7 changes the ECO round-loop test's
+stand-in (which the release commit's CI failed, ci 13), records, and
+signoff/pending, which is now empty; no flow input.
 
 ## 2 Targets and results
 
 The table gives the specification's targets against the release run,
-rebuild 31 of commit a4f0c40. A figure from another run names that run and
+rebuild 33 of commit 277c5b7. A figure from another run names that run and
 its commit in its row.
 
-| target | limit | rebuild 31 (a4f0c40) | measured by |
+| target | limit | rebuild 33 (277c5b7) | measured by |
 |---|---|---|---|
 | throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` on the RTL, synthesized and final netlists |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
-| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +4.7 ps (func mode; +6,341 ps in shift mode), hold +5.0 ps in both modes | sign-off slack check |
-| slew | 320 ps | 0 pins over, worst 293 ps at SS | sign-off electrical check |
+| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +2.7 ps (func mode, `rst_pix_n` port budget; +6,341 ps in shift mode), hold +5.1 ps in both modes | sign-off slack check |
+| slew | 320 ps | 0 pins over, worst 290 ps at SS | sign-off electrical check |
 | routing | no marker | 0 | sign-off routing check |
 | DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows | sign-off drc check |
 | LVS (metal and vias to every pin) | clean | clean | sign-off |
-| clock insertion delay, latest | at most 350 ps | 317.7 ps at SS, 233.1 ps at FF | scripts/clock_report.tcl, extracted final database |
-| clock skew, registers and macros | within 80 ps | 52.3 ps at SS, 48.9 ps at FF | scripts/clock_report.tcl |
-| registers from their mean arrival | within 25 ps | **27.7 ps at SS, 28.9 ps at FF (open)** | scripts/clock_report.tcl |
-| SRAM clock lead | 0 to 30 ps | 7.8 to 24.6 ps at SS, 8.2 to 20.0 ps at FF | scripts/clock_report.tcl |
-| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 4.1 ps at SS, 5.9 ps at FF | scripts/clock_report.tcl |
-| clock slew at register pins, TT | 60 ps | 41.4 ps | sign-off clocks check |
-| port skew at SS | 45.45 ps | 16.7 ps | sign-off clocks check |
+| clock insertion delay, latest | at most 350 ps | 313.7 ps at SS, 228.9 ps at FF | scripts/clock_report.tcl, extracted final database |
+| clock skew, registers and macros | within 80 ps | 48.4 ps at SS, 44.7 ps at FF | scripts/clock_report.tcl |
+| registers from their mean arrival | within 25 ps | 23.7 ps at SS, 24.7 ps at FF | scripts/clock_report.tcl |
+| SRAM clock lead | 0 to 30 ps | 7.8 to 24.7 ps at SS, 8.3 to 20.1 ps at FF | scripts/clock_report.tcl |
+| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 4.1 ps at SS, 6.0 ps at FF | scripts/clock_report.tcl |
+| clock slew at register pins, TT | 60 ps | 41.5 ps | sign-off clocks check |
+| port skew at SS | 45.45 ps | 16.8 ps | sign-off clocks check |
 | static IR drop per rail | at most 3% | VDD 1.34% at `pd_locator/mask_memory.macro`, VSS 1.88% at `clk_pix_tap_6` | sign-off ir check |
 | power, sustained workload, TT | recorded | 60.85 mW | sign-off power check |
 | Vt mix of placed cells | SLVT at most 35%, RVT at least 30% | SLVT 1.5%, RVT 93.9% | scripts/vt_mix.py |
-| standard-cell leakage at TT, sustained workload | recorded | 59.7 uW (220.4 uW before the recovery), rebuild 30 of e4805e1; not rerun on rebuild 31 | `make leakage` (doc/leakage.rst) |
+| standard-cell leakage at TT, sustained workload | recorded | 55.5 uW (217.1 uW before the recovery) | `make leakage` (doc/leakage.rst) |
 | starting utilization | 54% | 54.0% | scripts/utilization.py, floorplan |
 | line and branch coverage | at least 90% | 99.2% and 98.1% | sign-off coverage check |
-| cells | about 48,000 | 48,699 logic cells (51,650 with buffers and ties, 54,900 in the final database without taps and fill) | synthesis and scripts/vt_mix.py |
+| cells | about 48,000 | 48,699 logic cells (51,650 with buffers and ties, 54,864 in the final database without taps and fill) | synthesis and scripts/vt_mix.py |
 
 ## 3 Status
 
 The specification, the reference model, the RTL at `DISPARITY_CANDIDATES`
 = 7 with its testbench, and the constraints by mode are complete. Every
-check of the signoff command passes on rebuild 31.
+check of the signoff command passes on rebuild 33, and so does every one
+of the project's own checks:
 
-Of the project's own checks, these pass:
-
-- the clock insertion delay, the skew and the SRAM clock lead;
+- the clock insertion delay, the skew, the register spread and the SRAM
+  clock lead, at SS and FF;
 - the scan flush of all eight chains;
 - the four-state reset;
 - the Vt mix and the utilization.
 
-The build repeats through GDS and the views (rebuilds 31 and 32). The
-specification's floorplan section describes the placement that the flow
-builds, which is that of releases 1.1 to 1.3. Each closed item is listed in
-runs/runs.rst, section 2.5.
+signoff/pending lists nothing. The register spread passes with 1.3 ps of
+margin at SS and 0.3 ps at FF. The build repeats through GDS and the views
+(rebuilds 33 and 34). The specification's floorplan section describes the
+placement that the flow builds, which is that of releases 1.1 to 1.4. Each
+closed item is listed in runs/runs.rst, section 2.5.
 
-The one miss of the release run stands in signoff/pending:
-
-- `clock_spread` holds the register spread: 27.7 ps at SS and 28.9 ps at
-  FF against 25 ps. The balance stage met the budget on its own extraction
-  (23.7 and 24.6 ps). The ECO's route then rerouted 109 clock nets and
-  moved gain-grid arrivals by up to 9 ps (runs/release_1_3.rst, section 2).
-
-Two records of this release guide the next change of the design:
+Records that guide the next change of the design:
 
 - runs/timing_correlation.rst gives where placed, global-routed and
-  extracted setup part. The 100 worst register endpoints lose 21.7 ps at
-  the clock tree and 38.9 ps from global route to extraction.
-- runs/balance_route.rst gives the balance stage's route: 27 nets routed
-  clean in a session of its own, and no route of the whole block.
+  extracted setup part; its final view now agrees with the sign-off. The
+  100 worst register endpoints lose 22.1 ps at the clock tree and 39.2 ps
+  from global route to extraction.
+- runs/eco_clock_hold.rst gives why the ECO had moved the clock tree and
+  how it is now held.
 
 Every open point is listed with its cause in runs/runs.rst, section 2.6.
-The points beside `clock_spread` miss no target.
+None misses a target.
 
 ## 4 Tools
 
