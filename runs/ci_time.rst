@@ -173,3 +173,8 @@ Run ci 14 repeated it on commit 5798f5e, which teaches the stand-in the
 stop and adds a case where a moved clock wire must fail the stage, at the
 lowest priority beside rebuilds 33 and 34: ``.ci/run`` in a clean clone
 with an empty home folder passed in 580 s (9 min 40 s).
+
+Run ci 15 repeated it on commit a1548b9, the release 1.4 record, whose flow
+inputs are those of 277c5b7 and whose signoff/pending is empty, alone on
+the machine: ``.ci/run`` in a clean clone with an empty home folder passed
+in 669 s (11 min 9 s).
