@@ -197,6 +197,10 @@ def check_outline(report, design, sizes, settings, synth_area):
     width, height = core[2] - core[0], core[3] - core[1]
     core_area = width * height
     aspect = float(settings.get("aspect", "0"))
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report.check("outline", abs(die_width / die_height - aspect) <= 0.001 * aspect,
+                 f"die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f} against {aspect}")
     report.check("outline", abs(width / height - aspect) <= 0.02 * aspect,
                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} against {aspect}")
 
