@@ -86,6 +86,7 @@ module pdc_control #(
   logic        read_register;
   logic        read_table;
   logic        read_table_access;
+  logic        write_held;
   logic        write_start;
   logic        read_start;
   logic        write_done;
@@ -247,9 +248,12 @@ module pdc_control #(
   assign read_table_access  = read_table && !read_address[2];
 
   // One transaction runs at a time. A write with both its address and data
-  // held starts ahead of a read held in the same cycle.
-  assign write_start = write_address_valid && write_data_valid && !busy && write_response_ready;
-  assign read_start  = read_address_valid && !busy && read_response_ready && !write_start;
+  // held starts ahead of any read, even while it waits for room in the
+  // write response slice, so a read never returns a value older than a
+  // write that was ready before it.
+  assign write_held  = write_address_valid && write_data_valid;
+  assign write_start = write_held && !busy && write_response_ready;
+  assign read_start  = read_address_valid && !busy && read_response_ready && !write_held;
   assign table_issue = (write_start && write_table_access) || (read_start && read_table_access);
   assign complete    = busy && done_sample == request_toggle;
 

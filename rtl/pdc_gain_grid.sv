@@ -96,6 +96,7 @@ module pdc_gain_grid (
   pdc_sram_256x64 grid_memory (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset   (pix_reset),
     .enable  (memory_enable),
     .write   (memory_write),
     .address (memory_address),

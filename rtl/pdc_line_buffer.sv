@@ -272,6 +272,7 @@ module pdc_line_buffer (
     pdc_sram_256x256 sram (
       .clk     (clk),
       .scan_en (scan_en),
+      .reset   (pix_reset),
       .enable  (macro_enable[macro]),
       .write   (step_write[macro]),
       .address (macro_address[macro]),

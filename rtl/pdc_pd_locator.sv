@@ -88,6 +88,7 @@ module pdc_pd_locator (
   pdc_sram_128x64 mask_memory (
     .clk     (clk),
     .scan_en (scan_en),
+    .reset   (pix_reset),
     .enable  (memory_enable),
     .write   (memory_write),
     .address (memory_address),

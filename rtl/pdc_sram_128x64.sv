@@ -6,6 +6,7 @@
 module pdc_sram_128x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        reset,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -13,10 +14,12 @@ module pdc_sram_128x64 (
   output logic [63:0] rdata
 );
 
-  // Chip enable is held low in scan shift, so shifting never writes
+  // Chip enable is held low in scan shift and in reset. After a shift the
+  // enable and write flops hold scan data until the first edge that
+  // samples the reset, and the macro samples them at that same edge.
   logic chip_enable;
 
-  assign chip_enable = enable & ~scan_en;
+  assign chip_enable = enable & ~scan_en & ~reset;
 
   fakeram7_128x64 macro (
     .clk     (clk),
