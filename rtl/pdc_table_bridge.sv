@@ -43,8 +43,8 @@ module pdc_table_bridge (
     active_sample  <= control_active;
   end
 
-  // A completion in the cycle of a pixel reset stands, because the unit
-  // makes its write at the edge that ends that cycle.
+  // A completion in the cycle of a pixel reset stands, because a read has
+  // its word by then and the unit reports no write that the reset stops.
   assign request_new = request_sample != request_seen;
   assign start       = active_sample && !pix_reset && !waiting && request_new;
   assign finish      = active_sample && waiting && !dropped && table_done;

@@ -169,8 +169,10 @@ module pdc_table_port #(
   end
 
   // A write completes in the clock of its macro write, so that a pixel
-  // reset can no longer turn a write that took effect into an error.
-  assign table_done  = (memory_enable && access_table && memory_write) || read_done;
+  // reset can no longer turn a write that took effect into an error. A
+  // pixel reset sampled at the end of that clock holds the chip enable low,
+  // so the write then has no effect and does not complete.
+  assign table_done  = (memory_enable && access_table && memory_write && !pix_reset) || read_done;
   assign table_rdata = captured_word;
   assign fill_data   = captured_word[FILL_WIDTH-1:0];
 
