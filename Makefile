@@ -225,12 +225,14 @@ include flow/backend.mk
 # The whole rebuild, the signoff command and the project's own checks. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, and the
-# pictures in runs/ are drawn again from the new databases.
+# pictures in runs/ are drawn again from the new databases. The crossing
+# slacks of the clock pins' offset are written beside the checks.
 signoff: gds views pictures
 	status=0; \
 	signoff run signoff/gauze_pdc.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks STAGE_DEF=$(BUILD)/6_final.def CLOCK_DB=$(BUILD)/6_final.odb \
 	    CLOCK_SPEF=$(BUILD)/views/gauze_pdc.SS.spef SCAN_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) crossing-slack || status=1; \
 	exit $$status
 
 # The power check before and after the threshold-voltage recovery, and the
@@ -249,7 +251,7 @@ clean:
 # Project checks beyond the signoff command
 # ----------------------------------------------------------------------
 
-.PHONY: checks check-reset check-scan check-clocks check-vt check-utilization clock-table bus-wires check-clock-compare
+.PHONY: checks check-reset check-scan check-clocks check-vt check-utilization crossing-slack clock-table bus-wires check-clock-compare
 
 SCRIPTS_BUILD := build/scripts
 CLOCK_DB      ?= $(BUILD)/4_cts.odb
@@ -304,6 +306,18 @@ check-clocks: cts
 	status=0; \
 	DATABASE=$(CLOCK_DB) CORNER=SS $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	DATABASE=$(CLOCK_DB) CORNER=FF $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF:.SS.spef=.FF.spef)) $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# Worst setup and hold slacks of the register paths between clk_pix and
+# clk_ctl, each way, at SS and FF, from the final database and its SPEF
+crossing-slack: final
+	@mkdir -p $(SCRIPTS_BUILD)
+	status=0; rm -f $(SCRIPTS_BUILD)/crossing_slack.txt; \
+	for corner in SS FF; do \
+	    DATABASE=$(BUILD)/6_final.odb SPEF=$(VIEWS)/gauze_pdc.$$corner.spef CORNER=$$corner \
+	        $(OPENROAD) scripts/crossing_slack.tcl >> $(SCRIPTS_BUILD)/crossing_slack.txt || status=1; \
+	done; \
+	grep -E "^(CROSSING|PASS|FAIL)" $(SCRIPTS_BUILD)/crossing_slack.txt; \
 	exit $$status
 
 # Tap, leaf and sink arrivals of CLOCK_DB at both corners, into
