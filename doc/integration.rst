@@ -12,10 +12,11 @@ views. Each copy sits with its southwest corner beside the clock generator of
 its own sensor receiver. The function and the ports are defined in the
 gauze_pdc block specification and in the gauze_pdc interface document.
 
-The block is not signed off. The open items, with their figures and runs,
-stand in the README and in the sign-off configuration's list of open items.
-The figures below name the run that measured them, and runs/runs.rst lists
-every run.
+These notes describe release 1.4 of the block (commit 277c5b7), which is
+signed off. Its sign-off run gave SIGNOFF PASS with every project check
+passing, and the sign-off configuration lists no open item. The release record
+holds that run. The figures below name the run that measured them, and the
+table of flow runs lists every run.
 
 2 Outline and placement
 =======================
@@ -453,8 +454,6 @@ Liberty views at SS for setup and at FF for hold:
 - the control port ``s_axil_*`` on ``clk_ctl``
 - the reset paths from the parent's reset synchronizers to ``rst_pix_n`` and
   ``rst_ctl_n``
-- the scan paths in the shift mode, from the test controller to ``scan_in``
-  and from ``scan_out`` back, and ``scan_en``
 - the alignment of ``clk_ctl`` to ``clk_pix`` at the pins (section 5.1)
 
 The views model only the paths that reach the ports, so the block's own
@@ -464,3 +463,9 @@ them. Flat timing can read hold inside a block a few ps worse than the block
 alone, because the parent's clock pin slew differs from that of the driving
 cell in the block's constraints, and the block's hold closure keeps a margin
 for it (gauze_pdc block specification, section 11.6).
+
+Every Liberty view is written from the functional constraints, which hold
+``scan_en`` at 0, so no view models the shift mode. The shift mode, with the
+scan paths to ``scan_in`` and from ``scan_out`` and the ``scan_en`` path, is
+timed in the flat run, with the final netlist, the SPEF and the shift-mode
+constraints.

@@ -120,8 +120,8 @@ row has ``B`` beats. Each repair sets a sticky bit of ``STATUS``.
        dropped
      - ``long_line``
    * - ``tuser`` inside a frame
-     - the old frame ends at its current line, which is padded if begun, and
-       is flushed, then the new frame starts
+     - the old frame ends at its current line, which is padded with copies of
+       its last beat if begun, and is flushed, then the new frame starts
      - ``early_sof``
    * - a beat outside a frame without ``tuser``
      - dropped
@@ -129,9 +129,13 @@ row has ``B`` beats. Each repair sets a sticky bit of ``STATUS``.
 
 An early start of frame that pads a begun line sets ``early_sof`` only. The
 beats dropped after a long line, up to its ``tlast``, belong to that line and
-set no ``missing_sof``. A frame cut by an early start of frame to fewer than
-four lines leaves the block with the right number of beats and the right
-framing, but its pixel values are not defined.
+set no ``missing_sof``. A beat with ``tuser`` among them is not dropped. It
+starts a frame, with ``early_sof`` if the old frame is not complete.
+
+A frame cut by an early start of frame has as many rows as it received, a
+padded line included, for its mirroring and its flush lines. A frame cut to
+fewer than four lines leaves the block with the right number of beats and the
+right framing, but its pixel values are not defined.
 
 3.2 Throughput and blanking
 ---------------------------
@@ -145,10 +149,14 @@ flush lines with mirrored rows, which produce output rows ``H - 2`` and
 ``H - 1``. Each flush line starts one line period, as measured over the last
 two input lines, after the nominal start of the line before it. For an input
 line that is the input transfer of its first beat, even when the beat then
-waited in the skid buffer. ``s_axis_tready`` is low during the flush, and a
-start of frame that arrives meanwhile waits. A source that cannot be stalled
-must therefore leave a vertical blanking of at least two line periods plus 64
-clocks.
+waited in the skid buffer.
+
+``s_axis_tready`` is low from the third ``clk_pix`` edge after the transfer of
+the frame's last beat until the flush ends. That edge comes up to three clocks
+later while beats wait in the skid buffer, and later still while back-pressure
+stops the pipeline. A start of frame taken before then, or offered during the
+flush, waits. A source that cannot be stalled must therefore leave a vertical
+blanking of at least two line periods plus 64 clocks.
 
 The block holds the grid one node row ahead. A new node row takes 16 macro
 reads, which must finish before ``iy`` advances again. With ``STEP_Y`` above
@@ -163,10 +171,12 @@ The latency of a pixel is the clock of its output transfer less the clock of
 its input transfer. It is exactly two line periods plus ``L`` while the input
 has no gap inside its lines, ``m_axis_tready`` stays high and the block refuses
 no beat inside a line. A start of frame that waits in the skid buffer for a
-flush is such a refusal. Output beat ``k`` of row ``y`` is then transferred
-``L`` clocks after input beat ``k`` of row ``y + 2``. For rows ``H - 2`` and
-``H - 1`` the two flush lines take the place of the input rows, each timed as
-in section 3.2.
+flush is such a refusal. A start of frame transferred at least two line periods
+plus 64 clocks after the last beat of the frame before, or after that frame's
+last output beat, does not wait. Output beat ``k`` of row ``y`` is then
+transferred ``L`` clocks after input beat ``k`` of row ``y + 2``. For rows
+``H - 2`` and ``H - 1`` the two flush lines take the place of the input rows,
+each timed as in section 3.2.
 
 ``L`` follows from the parameter as ``L = 11 + D``, with
 ``D = 4 (2 + h) + d`` and ``d = 3 + ceil(log2 N)``. Its values are listed
@@ -185,9 +195,11 @@ N     h    d    D    L (clocks)
 
 Horizontal blanking does not change the latency. A gap inside an input line,
 or a clock in which ``m_axis_tready`` holds back the output, adds its own length
-to the latency of the beats behind it, plus up to 3 clocks that the skid buffer
-recovers at the next horizontal blanking. It changes no value or framing. The
-latency does not depend on ``CTRL.enable``.
+to the latency of the beats behind it, plus up to 3 clocks. The excess is
+recovered during horizontal blanking, so the latency is exact again once the
+blanking since the gap or stall adds up to its length plus 3 clocks. A gap or
+stall changes no value or framing. The latency does not depend on
+``CTRL.enable``.
 
 3.4 Back-pressure
 -----------------
@@ -223,6 +235,11 @@ write ready to start goes before a read held in the same cycle, so a read of
 the written address returns the new value. Responses leave in order on each
 channel. ``s_axil_bready`` and ``s_axil_rready`` act through a two-entry
 register slice.
+
+A register write takes effect at the first ``clk_ctl`` edge after the later of
+its AW and W handshakes when the port is idle. A register access, a low-half
+table write and a high-half table read raise ``s_axil_bvalid``
+(``s_axil_rvalid``) at that edge.
 
 Responses are OKAY, except SLVERR for an address outside the map (section 4.2)
 and for a table access that meets a pixel reset (section 5).
@@ -339,10 +356,12 @@ clamped or loaded one, except that ``WIDTH`` bit 0 always reads 0. A write to
 ``INFO`` or to an undefined offset of the register range is ignored and
 answered OKAY.
 
-A framing repair at pixel edge ``E`` sets its ``STATUS`` bit at the first
-``clk_ctl`` edge after ``E``, and at that edge only. A repair and a
-write-one-to-clear of its bit at the same edge leave the bit set. A pixel reset
-keeps ``STATUS``, and a control reset clears it.
+A framing repair at pixel edge ``E`` (the third ``clk_pix`` edge after the
+transfer of the beat that causes it, later if that beat waits in the skid
+buffer) sets its ``STATUS`` bit at the first ``clk_ctl`` edge after ``E``, and
+at that edge only. A repair and a write-one-to-clear of its bit at the same
+edge leave the bit set. A pixel reset keeps ``STATUS``, and a control reset
+clears it.
 
 4.4 Configuration load
 ----------------------
@@ -354,11 +373,12 @@ configuration that the pixel domain already holds. A frame therefore runs with
 all of a change or none of it, as long as the change is written before
 ``CTRL.commit`` is set.
 
-The exact timing is as follows. A start of frame taken at pixel edge ``E``
-loads the configuration at ``E`` if ``CTRL.commit``, as it stood after the last
-``clk_ctl`` edge before ``E``, is set. ``CTRL.commit`` is then cleared at the
-first ``clk_ctl`` edge at or after ``E``. A ``CTRL`` write at that same edge
-wins over the clear, whether it writes 1 or 0.
+The exact timing is as follows. A start of frame taken at pixel edge ``E`` (the
+second ``clk_pix`` edge after the transfer of its beat, later if it waits in
+the skid buffer) loads the configuration at ``E`` if ``CTRL.commit``, as it
+stood after the last ``clk_ctl`` edge before ``E``, is set. ``CTRL.commit`` is
+then cleared at the first ``clk_ctl`` edge at or after ``E``. A ``CTRL`` write
+at that same edge wins over the clear, whether it writes 1 or 0.
 
 A change is made by writing the registers and then setting ``CTRL.commit``.
 Because ``CTRL.commit`` is set after a control reset, the first frame loads
@@ -400,7 +420,8 @@ table access behave as below.
    * - write, low half
      - 0
      - none
-     - the half is held in the control domain and answered OKAY at once
+     - the half is held in the control domain and answered OKAY at the
+       response edge of section 4.1
    * - write, high half
      - 4
      - one write
@@ -412,7 +433,8 @@ table access behave as below.
    * - read, high half
      - 4
      - none
-     - returns the held high half with OKAY at once
+     - returns the held high half with OKAY at the response edge of
+       section 4.1
 
 The block has one held low half for writes and one held high half for reads.
 Both are shared by the two tables and tied to no address, and both are kept
@@ -425,11 +447,12 @@ An access that uses the macro takes a free cycle of the macro port. The
 loaders that read the tables for the pixel pipeline always go first and hold
 the macro for at most 8 pixel clocks, under back-pressure too, because a
 stalled cycle counts as free once the pipeline's last read has been captured.
-Such an access takes 5 to 9
-``clk_ctl`` cycles from the W handshake (AR for a read) to ``s_axil_bvalid``
+Such an access takes 5 to 9 ``clk_ctl`` cycles from the later of the AW and W
+handshakes (AR for a read), when the port is idle, to ``s_axil_bvalid``
 (``s_axil_rvalid``), the longer figures when the loaders hold the macro. The
-first access after a control reset may wait for a dropped access that is still
-in the table unit, which has taken up to 11 cycles.
+first high-half write or low-half read after a control reset may wait for a
+dropped access that is still in the table unit, which has taken up to 11
+cycles.
 
 A word written during a frame may give its old or its new value to any pixel of
 that frame. The word changes as a whole, in one macro write. A frame that must
@@ -479,16 +502,20 @@ effect of each reset alone is listed below.
      - not accepted
    * - high-half table write, low-half table read
      - carried out normally if the pixel domain takes it (one ``clk_pix``
-       clock after its ``clk_ctl`` edge) after the stretched reset has ended,
+       clock after its ``clk_ctl`` edge, the first after its handshake when
+       the port is idle) after the stretched reset has ended,
        OKAY if its macro cycle is done before the reset is sampled (a write
        has then taken effect), otherwise SLVERR with ``s_axil_rdata`` 0 and
        no effect
      - dropped at both ends with no response, unless already passed to the
        table unit, where it completes (a write takes effect) and its response
-       is discarded
+       is discarded. Whether such a low-half read updates the held high half
+       is not defined.
    * - registers
      - kept
-     - defaults, with ``CTRL.commit`` set
+     - defaults, with ``CTRL.commit`` set and held set while the reset
+       lasts, so a start of frame during the reset loads the defaults and
+       leaves the bit set
    * - ``STATUS``
      - kept
      - cleared
@@ -506,10 +533,11 @@ No stray word is written into a table by a control reset (zeros into grid
 word 0, for example).
 
 A beat offered in the first clock after the pixel reset ends is taken once
-``s_axis_tready`` rises. It starts a frame if ``s_axis_tuser`` is set, and is
-otherwise dropped with ``STATUS.missing_sof``. A table access that arrives after
-the control domain has sampled the end of the pixel reset is carried out
-normally.
+``s_axis_tready`` rises, which it does within two ``clk_pix`` clocks of the
+first edge that samples the release. It starts a frame if ``s_axis_tuser`` is
+set, and is otherwise dropped with ``STATUS.missing_sof``. A table access that
+arrives after the control domain has sampled the end of the pixel reset is
+carried out normally.
 
 An access offered in the cycle after the first ``clk_ctl`` edge that samples
 the release of the control reset is taken, and it is carried out on the

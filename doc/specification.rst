@@ -210,7 +210,7 @@ Framing faults are repaired as below, and each sets a sticky bit of ``STATUS``.
      - the line ends at beat ``B - 1``, later beats up to ``tlast`` are dropped
      - ``long_line``
    * - ``tuser`` inside a frame
-     - the old frame ends at its current line (padded if begun), then the new frame starts
+     - the old frame ends at its current line (padded with copies of its last beat if begun), then the new frame starts
      - ``early_sof``
    * - beats outside a frame without ``tuser``
      - dropped
@@ -218,7 +218,12 @@ Framing faults are repaired as below, and each sets a sticky bit of ``STATUS``.
 
 An early start of frame that pads a begun line sets ``early_sof`` only, not
 ``short_line``. The beats dropped after a long line, up to its ``tlast``,
-belong to that line and set no ``missing_sof``. A frame cut by ``early_sof`` to
+belong to that line and set no ``missing_sof``. A beat with ``tuser`` among
+them is not dropped. It starts a frame, with ``early_sof`` if the old frame is
+not complete.
+
+A frame cut by an early start of frame has as many rows as it received, a
+padded line included, for its mirroring and its flush lines. A frame cut to
 fewer than 4 lines produces the right number of beats with the right framing,
 but its pixel values are not specified.
 
@@ -227,10 +232,14 @@ produce output rows ``H - 2`` and ``H - 1`` from mirrored rows. The line period
 is measured between the input transfers of the first beats of the last two
 input lines. Each flush line starts one line period after the nominal start of
 the line before it, which for an input line is the input transfer of its first
-beat, even when that beat waited in the skid buffer. ``s_axis_tready`` is low
-during the flush. A start of frame that arrives during the flush waits, so the
-source must leave a vertical blanking of at least two line periods plus 64
-clocks.
+beat, even when that beat waited in the skid buffer.
+
+``s_axis_tready`` is low from the third ``clk_pix`` edge after the transfer of
+the frame's last beat until the flush ends. That edge comes up to three clocks
+later while beats wait in the skid buffer, and later still while back-pressure
+stops the pipeline. A start of frame taken before then, or offered during the
+flush, waits. The source must therefore leave a vertical blanking of at least
+two line periods plus 64 clocks.
 
 The grid holds one node row ahead, and a new node row takes 16 macro reads
 that must finish before ``iy`` advances again. With ``STEP_Y`` above 0x1000
@@ -288,11 +297,13 @@ corrected pixels meet at the blend.
 The latency of a pixel is the clock of its output transfer less the clock of
 its input transfer. It is exactly two line periods plus ``L = 11 + D`` clocks
 while the input has no gap inside its lines, ``m_axis_tready`` stays high and
-the block refuses no beat inside a line. A start of frame that waits in the skid
-buffer for a flush is such a refusal. The line period is measured between the
-input transfers of the first beats of consecutive lines. For output rows
-``H - 2`` and ``H - 1`` the flush lines take the place of the input lines, each
-timed as in section 3.
+the block refuses no beat inside a line. A start of frame that waits in the
+skid buffer for a flush is such a refusal. A start of frame transferred at
+least two line periods plus 64 clocks after the last beat of the frame before,
+or after that frame's last output beat, does not wait. The line period is
+measured between the input transfers of the first beats of consecutive lines.
+For output rows ``H - 2`` and ``H - 1`` the flush lines take the place of the
+input lines, each timed as in section 3.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +331,9 @@ timed as in section 3.
 
 The block is built with ``DISPARITY_CANDIDATES`` = 7 (section 13), so ``L`` is
 37 clocks against a limit of 64. An input gap or an output stall adds its own
-length to the latency of the beats behind it, plus up to 3 clocks that the skid
-buffer recovers at the next horizontal blanking.
+length to the latency of the beats behind it, plus up to 3 clocks. The excess is
+recovered during horizontal blanking, so the latency is exact again once the
+blanking since the gap or stall adds up to its length plus 3 clocks.
 
 4.3 Flow control
 ----------------
@@ -478,16 +490,19 @@ Undefined bits read 0. A register reads back the value written, not the clamped
 or loaded one, except that ``WIDTH`` bit 0 always reads 0. A write to ``INFO``
 or to an undefined offset of the register range is ignored and answered OKAY.
 
-A start of frame taken at pixel edge ``E`` loads the shadowed registers at
-``E`` if ``CTRL.commit``, as it stood after the last ``clk_ctl`` edge before
-``E``, is set. ``CTRL.commit`` is then cleared at the first ``clk_ctl`` edge at
-or after ``E``. A ``CTRL`` write at that same edge wins over the clear, whether
-it writes 1 or 0.
+A start of frame taken at pixel edge ``E`` (the second ``clk_pix`` edge after
+the transfer of its beat, later if it waits in the skid buffer) loads the
+shadowed registers at ``E`` if ``CTRL.commit``, as it stood after the last
+``clk_ctl`` edge before ``E``, is set. ``CTRL.commit`` is then cleared at the
+first ``clk_ctl`` edge at or after ``E``. A ``CTRL`` write at that same edge
+wins over the clear, whether it writes 1 or 0.
 
-A framing event at pixel edge ``E`` sets its ``STATUS`` bit at the first
-``clk_ctl`` edge after ``E``, and at that edge only. An event and a
-write-one-to-clear of its bit at the same edge leave the bit set. A pixel reset
-keeps ``STATUS``, and a control reset clears it.
+A framing event at pixel edge ``E`` (the third ``clk_pix`` edge after the
+transfer of the beat that causes it, later if that beat waits in the skid
+buffer) sets its ``STATUS`` bit at the first ``clk_ctl`` edge after ``E``, and
+at that edge only. An event and a write-one-to-clear of its bit at the same
+edge leave the bit set. A pixel reset keeps ``STATUS``, and a control reset
+clears it.
 
 5.3 Tables
 ----------
@@ -513,23 +528,24 @@ the fields below.
    * - [63:44]
      - reserved, stored and read back
 
-A write of the low half is held in the control domain and answered OKAY at
-once. A write of the high half writes the whole word, with the held low half,
-into the macro. A read of the low half reads the macro, returns the low half
-and holds the high half. A read of the high half returns the held high half
-with OKAY and no macro access. There is one held low half for writes and one
-held high half for reads. Both are shared by the two tables, tied to no
-address and kept through both resets, and their value after power-up is
-undefined until first written.
+A write of the low half is held in the control domain and answered OKAY at the
+response edge of the gauze_pdc interface, section 4.1. A write of the high half
+writes the whole word, with the held low half, into the macro. A read of the
+low half reads the macro, returns the low half and holds the high half. A read
+of the high half returns the held high half with OKAY and no macro access.
+There is one held low half for writes and one held high half for reads. Both
+are shared by the two tables, tied to no address and kept through both resets,
+and their value after power-up is undefined until first written.
 
 A high-half write or a low-half read uses a free cycle of the macro, and the
 pipeline's loaders always win. They hold the macro for at most 8 pixel clocks,
 even under back-pressure, so such an access takes 5 to 9 ``clk_ctl`` cycles
-from the W handshake (AR for a read) to ``s_axil_bvalid`` (``s_axil_rvalid``).
-The longer figures apply when the loaders hold the macro. After a control
-reset, an access may also wait for a dropped access that is still in the table
-unit, which has taken up to 11 cycles. A table written
-during a frame may give old or new values to that frame.
+from the later of the AW and W handshakes (AR for a read), when the port is
+idle, to ``s_axil_bvalid`` (``s_axil_rvalid``). The longer figures apply when
+the loaders hold the macro. After a control reset, the first high-half write or
+low-half read may also wait for a dropped access that is still in the table
+unit, which has taken up to 11 cycles. A table written during a frame may give
+old or new values to that frame.
 
 6 Clocks, resets and modes
 ==========================
@@ -562,26 +578,29 @@ samples it. The effect of each reset alone is listed below.
      - Every control ready is low from the first ``clk_ctl`` edge that samples
        the reset until the first edge that samples its release, and an access
        in the next cycle is taken. ``s_axil_bvalid`` and ``s_axil_rvalid`` are
-       low during the reset. The registers return to their defaults,
-       ``STATUS`` is cleared and ``CTRL.commit`` is set, so the pixel domain
-       loads the defaults at its next start of frame. The held halves and the
-       table contents are kept.
+       low during the reset. The registers return to their defaults and
+       ``STATUS`` is cleared. ``CTRL.commit`` is set and held set while the
+       reset lasts, so the pixel domain loads the defaults at its next start
+       of frame, and a start of frame during the reset loads them and leaves
+       the bit set. The held halves and the table contents are kept.
 
-A table access meets a reset as follows. During a pixel reset a low-half
-write is still held and answered OKAY at once, and a high-half read still
-returns the held high half with OKAY. A high-half write or a low-half read
-answers when its macro cycle is done. The pixel domain takes such an access
-one ``clk_pix`` clock after the ``clk_ctl`` edge that starts it. If it is taken
-after the stretched pixel reset has ended, it is carried out normally. If its
-macro cycle is done before the pixel reset is sampled, it completes OKAY, and a
-write has then taken effect. Any other such access, taken before the reset or
-arriving during it, completes with SLVERR and ``s_axil_rdata`` 0 and leaves the
-table and the held high half unchanged.
+A table access meets a reset as follows. During a pixel reset a low-half write
+is still held and answered OKAY at once, and a high-half read still returns the
+held high half with OKAY. A high-half write or a low-half read answers when its
+macro cycle is done. The pixel domain takes such an access one ``clk_pix``
+clock after the ``clk_ctl`` edge that starts it, the first after its handshake
+when the port is idle. If it is taken after the stretched pixel reset has
+ended, it is carried out normally. If its macro cycle is done before the pixel
+reset is sampled, it completes OKAY, and a write has then taken effect. Any
+other such access, taken before the reset or arriving during it, completes with
+SLVERR and ``s_axil_rdata`` 0 and leaves the table and the held high half
+unchanged.
 
 A control reset drops a pending access at both ends, with no response, unless
 the access has already passed to the table unit. Such an access completes
-there, so a write still takes effect, and its completion is discarded. No stray
-word (zeros into grid word 0, for example) is ever written.
+there, so a write still takes effect, and its completion is discarded. Whether
+such a low-half read updates the held high half is not defined. No stray word
+(zeros into grid word 0, for example) is ever written.
 
 In ``shift`` mode both clocks run at 100 MHz from the tester and ``scan_en`` is
 high. Every clock gate passes the clock and every SRAM wrapper holds its chip
