@@ -292,8 +292,11 @@ low in functional operation.
 --------------
 
 In the shift mode ``scan_en`` is high and both clocks run at 100 MHz from the
-tester, rising together. Every clock gate passes its clock, and every SRAM
-chip enable is held low, so a shift writes no memory. Every port then has
+tester, rising together. Every clock gate passes its clock. Every SRAM chip
+enable is held low while ``scan_en`` is high and while the pixel reset is
+asserted, so a shift writes no memory. With the pixel reset asserted as
+``scan_en`` falls, the first ``clk_pix`` edge after the shift clears the scan
+data from the flops and writes no memory either. Every port then has
 3,000 ps of input and output delay against its clock (section 7), and hold is
 closed at FF in this mode too.
 

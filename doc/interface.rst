@@ -230,11 +230,15 @@ which are written whole.
 The AW, W and AR channels each have a one-entry holding register, and the
 ready of a channel is low while its register is full. A write is ready to
 start once its address and data are both held, in either order, and a read
-once its address is held. The port carries out one transaction at a time. A
-write ready to start goes before a read held in the same cycle, so a read of
-the written address returns the new value. Responses leave in order on each
-channel. ``s_axil_bready`` and ``s_axil_rready`` act through a two-entry
-register slice.
+once its address is held. The port carries out one transaction at a time.
+Responses leave in order on each channel. ``s_axil_bready`` and
+``s_axil_rready`` act through a two-entry register slice.
+
+A write ready to start goes before any read, also while it waits for room in
+the write response slice, so a read of the written address returns the new
+value. A read held behind such a write therefore waits for that room, and so
+for ``s_axil_bready``. A master that raises ``s_axil_bready`` only after it has
+its read data would wait forever.
 
 A register write takes effect at the first ``clk_ctl`` edge after the later of
 its AW and W handshakes when the port is idle. A register access, a low-half
@@ -554,9 +558,10 @@ fixed as listed below.
 
    * - requests
      - outcome
-   * - write ready to start and read held in the same cycle
-     - the write starts first, so a read of the written address returns the
-       new value
+   * - write ready to start and a read held
+     - the write goes first, also while it waits for room in the write
+       response slice (and so for ``s_axil_bready``), so a read of the written
+       address returns the new value
    * - accesses on one channel
      - carried out and answered in the order of arrival
    * - pipeline loaders and a table access on the mask or grid macro
@@ -607,8 +612,10 @@ of ``n`` flops delivers ``scan_in[i]`` at ``scan_out[i]`` after ``n`` clocks,
 inverted when ``n`` is odd. The chain lengths are set at placement and are
 listed in the gauze_pdc block specification, section 12.
 
-While ``scan_en`` is high the clock gates pass their clocks and the SRAM chip
-enables are held low, so a shift leaves both tables unchanged. Since the flops
-hold scan data afterwards, both resets are asserted before functional
-operation resumes. In the RTL ``scan_in`` is unread and ``scan_out`` is tied
-low, because the chains exist only in the netlist after placement.
+While ``scan_en`` is high the clock gates pass their clocks. Every SRAM chip
+enable is held low while ``scan_en`` is high and while the pixel reset is
+asserted, so a shift leaves both tables unchanged. Since the flops hold scan
+data afterwards, both resets are asserted as ``scan_en`` falls, and the first
+``clk_pix`` edge after the shift clears the flops and writes no table. In the
+RTL ``scan_in`` is unread and ``scan_out`` is tied low, because the chains
+exist only in the netlist after placement.

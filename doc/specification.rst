@@ -403,10 +403,12 @@ table halves are written whole. The map is listed below.
      - SLVERR, reads return 0
 
 The port carries out one transaction at a time. The AW, W and AR channels each
-have a one-entry holding register, whose ready is low while it is full. A write
-whose address and data are both held starts before a read held in the same
-cycle. Responses leave in order on each channel. ``s_axil_bready`` and
-``s_axil_rready`` act through a two-entry register slice.
+have a one-entry holding register, whose ready is low while it is full.
+Responses leave in order on each channel. ``s_axil_bready`` and
+``s_axil_rready`` act through a two-entry register slice. A write whose address
+and data are both held goes before any read, also while it waits for room in
+the write response slice. A read held behind such a write therefore waits for
+that room, and so for ``s_axil_bready``.
 
 5.2 Registers
 -------------
@@ -603,8 +605,11 @@ such a low-half read updates the held high half is not defined. No stray word
 (zeros into grid word 0, for example) is ever written.
 
 In ``shift`` mode both clocks run at 100 MHz from the tester and ``scan_en`` is
-high. Every clock gate passes the clock and every SRAM wrapper holds its chip
-enable low, so shifting never writes a memory.
+high. Every clock gate passes the clock. Every SRAM wrapper holds its chip
+enable low while ``scan_en`` is high and while the pixel reset is asserted, so
+shifting never writes a memory. With the pixel reset asserted as ``scan_en``
+falls, the first ``clk_pix`` edge after the shift clears the scan data from
+the flops and writes no memory either.
 
 7 Module interfaces
 ===================
@@ -2145,9 +2150,10 @@ chains, listed below with their lengths in the placed netlist of place 6
 
 ``scan_en`` drives SE of the scan flops and of each ``ICGx1_ASAP7_75t_R``
 inside ``pdc_clock_gate``, so the gates pass their clocks while shifting. Each
-SRAM wrapper holds its chip enable low while ``scan_en`` is high, so a shift
-writes no memory. The scan ports stand in the RTL with ``scan_out`` tied
-low, and are listed as inserted in the sign-off configuration.
+SRAM wrapper holds its chip enable low while ``scan_en`` is high and while the
+pixel reset is asserted, so a shift writes no memory (section 6). The scan
+ports stand in the RTL with ``scan_out`` tied low, and are listed as inserted
+in the sign-off configuration.
 
 Shift runs at 100 MHz on both clocks, and its hold is closed at FF. Note that
 OpenSTA passes no rising edge through an ICG whose SE is held at 1, so a flow
