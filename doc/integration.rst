@@ -253,8 +253,8 @@ synchronous inputs (section 7). The sequence is as follows:
 #. Either reset may later be asserted alone, in mid-traffic. A pixel reset of
    one ``clk_pix`` cycle is enough, because the block stretches it to at
    least two pixel clocks.
-#. After a scan shift, both resets are asserted again before functional
-   operation resumes, because the flops hold scan data.
+#. Both resets are asserted before ``scan_en`` falls at the end of a scan
+   shift and released after it, because the flops hold scan data.
 
 The effect of each reset alone at the ports is given in the gauze_pdc
 interface document, section 5.
