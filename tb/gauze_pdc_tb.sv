@@ -1557,11 +1557,128 @@ module gauze_pdc_tb;
     check_status();
   endtask
 
+  // ====================================================================
+  // Held write against a full write response slice
+  // ====================================================================
+
+  localparam int BREADY_DELAY = 20;
+
+  // AW and W offered together and taken at one edge, with s_axil_bready
+  // left as it is. Returns at the falling edge after that edge.
+  task automatic offer_write(input logic [15:0] address, input logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    int cycles;
+
+    address_done = 1'b0;
+    data_done    = 1'b0;
+    cycles       = 0;
+    s_axil_awaddr  <= address;
+    s_axil_wdata   <= data;
+    s_axil_wstrb   <= 4'hF;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid  <= 1'b1;
+    while (!address_done && !data_done) begin
+      @(posedge clk_ctl);
+      address_done = s_axil_awready;
+      data_done    = s_axil_wready;
+      @(negedge clk_pix);
+      cycles++;
+      if (cycles > AXI_TIMEOUT)
+        fail($sformatf("write of 0x%04h not accepted in %0d clk_ctl cycles", address, AXI_TIMEOUT));
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    if (!(address_done && data_done))
+      fail($sformatf("AW and W of the write of 0x%04h not taken at one edge", address));
+  endtask
+
+  // With bready low, waiting writes fill the write response slice. A write
+  // is then taken at edge T and a read at T + lag, and bready rises
+  // BREADY_DELAY clk_ctl cycles after T. The write was ready first, so the
+  // read sees it. A read behind a full slice waits for the write's
+  // response, and one behind a slice with room must not wait for bready.
+  task automatic held_write_before_read(input logic [15:0] address, input logic [31:0] value,
+                                        input logic [15:0] read_address, input logic [31:0] expected_data,
+                                        input int waiting, input int lag);
+    longint      data_cycle;
+    longint      last_response_cycle;
+    longint      bready_cycle;
+    logic [31:0] data;
+    int          responses;
+    bit          read_taken;
+    bit          data_taken;
+
+    // Waiting responses
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b1;
+    for (int filler = 0; filler < waiting; filler++) begin
+      offer_write(ADDRESS_CONF, 32'h0000_0020 + 32'(filler));
+      model_write(ADDRESS_CONF, 32'h0000_0020 + 32'(filler), 4'hF);
+    end
+    wait_clocks(4);
+
+    offer_write(address, value);
+    model_write(address, value, 4'hF);
+    responses    = 0;
+    read_taken   = 1'b0;
+    data_taken   = 1'b0;
+    bready_cycle = 0;
+    for (int step = 1; !(data_taken && responses == waiting + 1); step++) begin
+      if (step == lag) begin
+        s_axil_araddr  <= read_address;
+        s_axil_arvalid <= 1'b1;
+      end
+      s_axil_bready <= step > BREADY_DELAY && responses < waiting + 1;
+      @(posedge clk_ctl);
+      if (s_axil_bready && bready_cycle == 0)
+        bready_cycle = cycle;
+      if (s_axil_arvalid && s_axil_arready)
+        read_taken = 1'b1;
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (s_axil_bresp !== OKAY)
+          fail($sformatf("held write of 0x%04h: response %0d answered %0d", address, responses, s_axil_bresp));
+        responses++;
+        last_response_cycle = cycle;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (s_axil_rresp !== OKAY)
+          fail($sformatf("read of 0x%04h behind a held write answered %0d", read_address, s_axil_rresp));
+        data_taken = 1'b1;
+        data       = s_axil_rdata;
+        data_cycle = cycle;
+      end
+      @(negedge clk_pix);
+      if (read_taken)
+        s_axil_arvalid <= 1'b0;
+      if (data_taken)
+        s_axil_rready <= 1'b0;
+      if (step == lag && !read_taken)
+        fail($sformatf("read of 0x%04h not taken %0d clk_ctl cycles after the write", read_address, lag));
+      if (step > AXI_TIMEOUT)
+        fail($sformatf("read of 0x%04h behind a held write: %0d of %0d write responses and %0s read data in %0d clk_ctl cycles",
+                       read_address, responses, waiting + 1, data_taken ? "the" : "no", AXI_TIMEOUT));
+    end
+    s_axil_bready <= 1'b0;
+    control_accesses += waiting + 2;
+
+    if (data !== expected_data)
+      fail($sformatf("read of 0x%04h taken %0d clk_ctl cycles after a write of 0x%04h with %0d responses waiting gave 0x%08h, expected 0x%08h",
+                     read_address, lag, address, waiting, data, expected_data));
+    if (waiting == 2 && data_cycle < last_response_cycle)
+      fail($sformatf("read of 0x%04h answered at clock %0d, before the response of the write ahead of it at clock %0d",
+                     read_address, data_cycle, last_response_cycle));
+    if (waiting < 2 && data_cycle >= bready_cycle)
+      fail($sformatf("read of 0x%04h with room for the write response waited for s_axil_bready until clock %0d",
+                     read_address, data_cycle));
+  endtask
+
   task automatic run_tables();
     logic [31:0] data;
     logic [63:0] value;
     logic [63:0] other;
     logic [31:0] saved;
+    logic [31:0] saved_conf;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
     bit          write_aborted;
@@ -1668,6 +1785,27 @@ module gauze_pdc_tb;
       end
     end
     control_write(ADDRESS_STEP_Y, saved, 4'hF, OKAY);
+
+    // Read behind a write that a full write response slice holds
+    saved      = register_step_x;
+    saved_conf = register_conf;
+    for (int waiting = 0; waiting <= 2; waiting++) begin
+      for (int lag = 1; lag <= 2; lag++) begin
+        control_write(ADDRESS_STEP_X, 32'h0000_2F46, 4'hF, OKAY);
+        held_write_before_read(ADDRESS_STEP_X, 32'h0000_735C, ADDRESS_STEP_X, 32'h0000_735C, waiting, lag);
+      end
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      write_table_word(spare, 64'h0BAD_0000_0000_0BAD ^ 64'(trial));
+      value = 64'h600D_0000_0000_600D + {32'(trial), 32'(trial << 16)};
+      control_write(table_address(spare), value[31:0], 4'hF, OKAY);
+      held_write_before_read(table_address(spare) + 16'd4, value[63:32], table_address(spare), value[31:0],
+                             trial < 2 ? 2 : 0, 1 + trial % 2);
+      check_read(table_address(spare) + 16'd4, value[63:32], OKAY);
+      check_table_word(spare);
+    end
+    control_write(ADDRESS_STEP_X, saved, 4'hF, OKAY);
+    control_write(ADDRESS_CONF, saved_conf, 4'hF, OKAY);
 
     // Addresses outside the map
     for (int trial = 0; trial < 7; trial++) begin
