@@ -102,6 +102,7 @@ ci-function:
 	$(PYTHON) -m pytest -q model
 	signoff run signoff/gauze_pdc.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
 	$(MAKE) check-reset
+	$(MAKE) check-scan-exit
 
 ci-layout: place
 	$(MAKE) -j 4 --output-sync=target check-floorplan check-scan check-vt check-utilization check-eco-slew check-eco-pins check-eco-route check-eco-rounds check-balance-route check-clock-wires check-timing-correlation check-router-rules check-balance-stops check-synth-repeat early
@@ -251,7 +252,7 @@ clean:
 # Project checks beyond the signoff command
 # ----------------------------------------------------------------------
 
-.PHONY: checks check-reset check-scan check-clocks check-vt check-utilization crossing-slack clock-table bus-wires check-clock-compare
+.PHONY: checks check-reset check-scan-exit check-scan check-clocks check-vt check-utilization crossing-slack clock-table bus-wires check-clock-compare
 
 SCRIPTS_BUILD := build/scripts
 CLOCK_DB      ?= $(BUILD)/4_cts.odb
@@ -264,7 +265,7 @@ CLOCK_B       ?= $(CLOCK_TABLES)/6_final.SS.sinks.txt
 BUS_DB        ?= $(BUILD)/3_place.odb
 BUS_OUT       ?= $(SCRIPTS_BUILD)/bus_wires.txt
 
-checks: check-reset check-scan check-clocks check-vt check-utilization
+checks: check-reset check-scan-exit check-scan check-clocks check-vt check-utilization
 
 # Each check first meets its bad input, which it must reject, and then
 # the design. STAGE_DEF=$(BUILD)/6_final.def takes the Vt mix and the
@@ -280,6 +281,22 @@ check-reset:
 	    echo "four_state_reset.sh rejected the RTL copy without a reset as it must"; \
 	fi
 	scripts/four_state_reset.sh
+
+# The bad copy's wrappers gate the chip enable with scan_en alone, so the
+# first clock after the shift must write all three macros
+check-scan-exit:
+	@mkdir -p $(SCRIPTS_BUILD)
+	tests/cases/scan_exit_bad/derive.sh $(SCRIPTS_BUILD)/scan_exit_bad/rtl
+	@if scripts/scan_exit.sh -r $(SCRIPTS_BUILD)/scan_exit_bad/rtl -b $(SCRIPTS_BUILD)/scan_exit_bad \
+	    > $(SCRIPTS_BUILD)/scan_exit_bad.txt \
+	    || ! grep -q "CHANGED mask word 5 .* after the first clock" $(SCRIPTS_BUILD)/scan_exit_bad.txt \
+	    || ! grep -q "CHANGED grid word 9 .* after the first clock" $(SCRIPTS_BUILD)/scan_exit_bad.txt \
+	    || ! grep -q "CHANGED line buffer macro .* after the first clock" $(SCRIPTS_BUILD)/scan_exit_bad.txt; then \
+	    echo "scan_exit.sh missed a macro write of an RTL copy whose wrappers ignore the pixel reset" >&2; exit 1; \
+	else \
+	    echo "scan_exit.sh rejected the RTL copy whose wrappers ignore the pixel reset as it must"; \
+	fi
+	scripts/scan_exit.sh
 
 check-scan: place
 	$(PYTHON) scripts/scan_flush.py --odb $(SCAN_DB) --chains $(BUILD)/scan_chains.txt
