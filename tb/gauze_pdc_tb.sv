@@ -1854,9 +1854,10 @@ module gauze_pdc_tb;
     check_status();
   endtask
 
-  // One-clock pixel reset while a table write waits for its response
+  // One-clock pixel reset while a table write waits for its response. In
+  // traffic the source halts at the reset and the frame is dropped.
   task automatic pending_write_pixel_reset(input int index, input logic [63:0] value, input int delay,
-                                           input int lead);
+                                           input int lead, input bit in_traffic);
     logic [63:0] old_word;
     logic [63:0] read_word;
     logic [1:0]  response;
@@ -1875,7 +1876,11 @@ module gauze_pdc_tb;
         while (!write_arrived)
           @(negedge clk_pix);
         repeat (delay) @(negedge clk_pix);
+        if (in_traffic)
+          halt_source();
         pixel_reset(1);
+        if (in_traffic)
+          abandon_output();
       end
     join
     if (aborted)
@@ -2081,13 +2086,29 @@ module gauze_pdc_tb;
     stream_frame(0, 0);
     wait_outputs();
 
-    // One-clock pixel reset while a table write is pending, at each delay
-    for (int delay = 0; delay < 6; delay++)
-      pending_write_pixel_reset(spare + 1 + delay % 3, {32'h1000_0000 * 32'(delay + 1), 32'h0000_1357 + 32'(delay)}, delay, 0);
+    // One-clock pixel reset while a table write is pending, at each delay.
+    // Delays up to 9 reach past the clock of the macro write, so one of
+    // them is first sampled at the very edge of that write.
+    for (int delay = 0; delay < 10; delay++)
+      pending_write_pixel_reset(spare + 1 + delay % 3, {32'h1000_0000 * 32'(delay + 1), 32'h0000_1357 + 32'(delay)}, delay, 0, 1'b0);
 
     // The stretch of a one-clock reset, at both clk_ctl phases of the handshake
     for (int lead = 1; lead < 5; lead++)
-      pending_write_pixel_reset(spare + 1 + lead % 3, {32'h2000_0000 * 32'(lead), 32'h0000_2468 + 32'(lead)}, 2, lead);
+      pending_write_pixel_reset(spare + 1 + lead % 3, {32'h2000_0000 * 32'(lead), 32'h0000_2468 + 32'(lead)}, 2, lead, 1'b0);
+
+    // The same delays in mid-traffic, each with a frame from row 2 on
+    for (int delay = 0; delay < 10; delay++) begin
+      queue_expected_frame(0);
+      fork
+        stream_frame(0, repeat_blanking());
+      join_none
+      while (!(track_in_frame && track_row >= 2))
+        @(negedge clk_pix);
+      pending_write_pixel_reset(spare + 1 + delay % 3, {32'h3000_0000 * 32'(delay + 1), 32'h0000_3579 + 32'(delay)}, delay, 0, 1'b1);
+      queue_expected_frame(0);
+      stream_frame(0, 0);
+      wait_outputs();
+    end
     queue_expected_frame(0);
     stream_frame(0, repeat_blanking());
     wait_outputs();
