@@ -1013,8 +1013,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-if {[llength $changed]} {
-    set_placement_padding -instances [lmap inst $changed {$inst getName}] -left 1 -right 1
+# By database instance, because a name with escaped brackets is not found
+# by the timer's lookup (rebuild 37, STA-0127)
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
 }
 detailed_placement -max_displacement {20 4}
 foreach inst $locked {
