@@ -47,16 +47,12 @@ set site        [[lindex [[ord::get_db] getLibs] 0] findSite $kit_site]
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-# The die is the 2:1 rectangle whose core, inside the margin, has the
-# target area, with its height on the row grid. The core height is then
-# cut to a step of eight rows (2.16 um), which keeps the north macro row on
-# the M4 track pitch when it is flush with the core edge, and the rows cut
-# off widen the north margin.
-set die_height  [expr {($die_margin * ($aspect + 1) + sqrt(($die_margin * ($aspect - 1)) ** 2 + $aspect * $core_area)) / $aspect}]
-set die_height  [expr {$row_height * round($die_height / $row_height)}]
-set die_width   [expr {$aspect * $die_height}]
-set core_height [expr {8 * $row_height * floor(($die_height - 2 * $die_margin) / (8 * $row_height) + 1e-6)}]
-set core_width  [expr {$die_width - 2 * $die_margin}]
+# Height in steps of eight rows (2.16 um), which keeps the north macro
+# row on the M4 track pitch when it is flush with the core edge
+set core_height [expr {8 * $row_height * round(sqrt($core_area / $aspect) / (8 * $row_height))}]
+set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set die_width   [expr {$core_width + 2 * $die_margin}]
+set die_height  [expr {$core_height + 2 * $die_margin}]
 
 utl::info FLW 10 [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 utl::info FLW 11 [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
