@@ -24,10 +24,8 @@ table of flow runs lists every run.
 2.1 Outline
 -----------
 
-The outline is fixed, and the die is a 2:1 rectangle. The core is inset from
-the die edge by 2.16 um on the west, east and south sides and by 2.43 um on
-the north side, and the pins lie on the die edge. The figures below are those
-of the floorplan of rebuild 37.
+The outline is fixed. The core is inset from the die edge by 2.16 um on
+every side, and the pins lie on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +33,11 @@ of the floorplan of rebuild 37.
    * - figure
      - value
    * - die
-     - 311.580 x 155.790 um (48,540 um2)
+     - 307.746 x 157.680 um (48,525 um2)
    * - core
-     - 307.260 x 151.200 um, lower left corner at (2.160, 2.160) um
+     - 303.426 x 153.360 um, lower left corner at (2.160, 2.160) um
    * - standard-cell rows
-     - 560 rows of 0.27 um on the site ``asap7sc7p5t``
+     - 568 rows of 0.27 um on the site ``asap7sc7p5t``
    * - macros inside
      - six ``fakeram7_256x256`` in a row on the north edge, ``fakeram7_128x64``
        and ``fakeram_256x64`` on the south edge near the middle

@@ -813,33 +813,23 @@ the same clock would load, for the framing of the first line.
 8.1 Outline
 -----------
 
-The die is a 2:1 rectangle at 54% starting utilization, where utilization is
-the standard-cell area plus the macro area over the core area. The core is
-inset from the die edge by a margin ``m`` of 2.16 um. The eight macros fix the
-macro area ``A_m``. The standard-cell area ``A_c`` is measured at the first
-synthesis with each flop counted as ``SDFHx1`` (0.365 um2), because the flops
-are swapped for scan flops before placement.
+The core is a 2:1 rectangle at 54% starting utilization, where utilization is
+the standard-cell area plus the macro area over the core area. The eight macros
+fix the macro area ``A_m``. The standard-cell area ``A_c`` is measured at the
+first synthesis with each flop counted as ``SDFHx1`` (0.365 um2), because the
+flops are swapped for scan flops before placement.
 
 .. code-block:: text
 
    A_m    = 6 x 33.25 x 84.0 + 16.72 x 42.0 + 16.72 x 21.6
           = 16,758.0 + 702.2 + 361.2 = 17,821.4 um2
    A_core = (A_m + A_c) / 0.54
-   H      = die height, from (2 H - 2 m) (H - 2 m) = A_core,
-            rounded to the 0.27 um row pitch
-   W      = 2 H
-   height = H - 2 m, cut to a multiple of eight rows (2.16 um)
-   width  = W - 2 m
-
-The core height is cut to eight-row steps, because the line-buffer macros are
-flush with the north core edge and their pins stay on the M4 track pitch only
-then. The rows cut off widen the north margin to 2.43 um.
+   width  = sqrt(2 A_core)
+   height = width / 2
 
 The RTL is frozen at commit b67291c, and the outline is fixed from the
-frozen synthesis with the figures below, at 7 candidates. The measured
-column gives the area of that netlist (placement run place 6, runs/) and the
-outline that the floorplan of rebuild 37 builds from it. Rebuild 37's own
-synthesis, 7,338 um2, gives the same outline.
+frozen synthesis with the figures below. The measured column comes from the
+floorplan of that netlist (placement run place 6, runs/), at 7 candidates.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test. The last column gives the plan's estimate of 3,500 um2 of cells for
 comparison only.
@@ -860,16 +850,16 @@ comparison only.
      - 46,534 um2
      - 39,484 um2
    * - core width x height
-     - ``width`` x ``height``
-     - 307.26 x 151.20 um, 560 rows (die 311.58 x 155.79 um, 48,540 um2)
+     - ``sqrt(2 A_core)`` x ``sqrt(A_core / 2)``
+     - 303.4 x 153.4 um (die 307.7 x 157.7 um)
      - 281.0 x 140.5 um
    * - cell band under the macro row
      - ``height - 84.0``
-     - 67.2 um
+     - 69.4 um
      - 56.5 um
    * - gap between the grid macro and the macro row
      - ``height - 126.0``
-     - 25.2 um
+     - 27.4 um
      - 14.5 um
 
 The macro row of section 8.2 is 259.5 um long, which fits any core whose
