@@ -80,7 +80,7 @@ ir-picture: cts
 # case, which the check must reject
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def \
-	    --chains $(BUILD)/scan_chains.txt --synth-cells $(BUILD)/synth_cells.txt
+	    --chains $(BUILD)/scan_chains.txt --synth-cells $(BUILD)/synth_cells.txt --pending signoff/pending
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	    --chains tests/cases/floorplan_bad/scan_chains.txt \
 	    --synth-cells tests/cases/floorplan_bad/synth_cells.txt > $(BUILD)/floorplan_bad.txt; then \

@@ -25,7 +25,8 @@ table of flow runs lists every run.
 -----------
 
 The outline is fixed. The core is inset from the die edge by 2.16 um on
-every side, and the pins lie on the die edge.
+every side, and the pins lie on the die edge. The die is 1.952:1, not the
+2:1 of the requirements (gauze_pdc block specification, section 8.1).
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,10 @@ set macros       {fakeram7_256x256 fakeram_256x64 fakeram7_128x64}
 # ----------------------------------------------------------------------
 
 set utilization  0.54
+
+# Standard-cell area of the synthesis at the RTL freeze (commit b67291c),
+# which fixes the outline
+set frozen_cell_area 7307.4
 set aspect       2.0
 set die_margin   2.16
 
