@@ -178,3 +178,9 @@ Run ci 15 repeated it on commit a1548b9, the release 1.4 record, whose flow
 inputs are those of 277c5b7 and whose signoff/pending is empty, alone on
 the machine: ``.ci/run`` in a clean clone with an empty home folder passed
 in 669 s (11 min 9 s).
+
+Run ci 16 ran ``.ci/run`` on commit 8b94fd6, the release commit of release
+1.5, which adds ``make check-scan-exit`` to the function checks and the
+listed die miss to the floorplan check, on a newly booted machine beside
+the first stages of rebuild 41: ``.ci/run`` in a clean clone with an empty
+home folder passed in 707 s (11 min 47 s).

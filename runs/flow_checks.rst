@@ -134,7 +134,18 @@ created after the global connection (floorplan_grid.rst). The floorplan check
 in ``scripts/check_floorplan.py`` rejects its bad case in
 ``tests/cases/floorplan_bad`` with 17 faults, among them a wrong macro
 orientation, a stream pin on the wrong edge, a non-scan flop, a broken chain
-and supply pins off M9.
+and supply pins off M9. Its die check fails on that case (``FAIL  die  die
+313.362 x 159.840 um, aspect 1.9605 against 2.0``) and on rebuild 39's placed
+design (aspect 1.9541) when no open-item list is given. With signoff/pending,
+which lists ``die``, both report ``MISS`` there instead, and the bad case
+still fails on its other 17 faults.
+
+``make check-scan-exit`` first runs scripts/scan_exit.sh on an RTL copy whose
+SRAM wrappers hold the chip enable low in the shift only
+(tests/cases/scan_exit_bad/derive.sh), which it must reject (``FAIL  scan
+exit checked 19 words, 11 changed``). scripts/crossing_slack.tcl refuses a
+missing database or SPEF and a corner other than SS or FF, and fails when a
+direction has no path between registers.
 
 3 Not checked
 =============
