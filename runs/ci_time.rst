@@ -184,3 +184,7 @@ Run ci 16 ran ``.ci/run`` on commit 8b94fd6, the release commit of release
 listed die miss to the floorplan check, on a newly booted machine beside
 the first stages of rebuild 41: ``.ci/run`` in a clean clone with an empty
 home folder passed in 707 s (11 min 47 s).
+
+Run ci 17 repeated it on commit 37f4b50, the release 1.5 record, whose flow
+inputs are those of 8b94fd6, alone on the machine: ``.ci/run`` in a clean
+clone with an empty home folder passed in 583 s (9 min 43 s).
