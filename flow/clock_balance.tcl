@@ -706,80 +706,7 @@ foreach buffer [concat [dict keys $level_2_pins] [dict keys $level_3_pins]] {
 }
 set tap_trims {}
 
-# Level 2 buffers before all. The two halves of the H-tree hang on the
-# level 2 buffers, and on the balanced tree of rebuild 41 their
-# registers differed in mean arrival by 5.8 ps at SS and 10.4 ps at FF,
-# the half of clk_pix_h2_0 the later, whose registers set the late end
-# at FF. There a smaller level 2 buffer was the faster: clk_pix_h2_0 in
-# BUFx16f in place of BUFx24 brought its half 3.0 ps (SS) and 3.4 ps
-# (FF) earlier and left the other half where it was, and clk_pix_h2_1 in
-# BUFx16f brought its half 4.1 and 4.0 ps earlier. Each level 2 buffer
-# is tried in each size, judged by the largest difference of the half
-# means at either corner, and a size is kept if it gains least_gain ps.
-# The level 2 nets run about 100 um to the level 3 buffers of the north
-# corners, which read 110.8 ps of slew at SS behind BUFx24 on that tree,
-# so the slew at the level 3 inputs is held to level_2_slew there, which
-# passed BUFx16f (115.6 ps) and not BUFx12f (123.5 ps). A level 2 swap
-# moves the registers of a half together, and the trims under it then
-# start from halves that agree.
-set level_2_sizes {
-    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-}
-set level_2_slew 120.0
-
-# Corner -> mean arrival behind each level 2 buffer
-proc half_means {} {
-    set means {}
-    dict for {other pins} $::level_2_pins {
-        dict for {corner values} [window $pins] {
-            lassign $values sum count
-            dict lappend means $corner [expr {$sum / $count}]
-        }
-    }
-    return $means
-}
-
-proc log_halves {label} {
-    set text {}
-    dict for {corner values} [half_means] {
-        lappend text "$corner [join [lmap value $values {format %.1f $value}] " / "]"
-    }
-    utl::info FLW 176 "$label: mean arrival behind [join [lmap buffer [dict keys $::level_2_pins] {$buffer getName}] " / "] [join $text ", "] ps"
-}
-
-proc level_2_cost {buffer mean} {
-    set means [half_means]
-    set cost 0.0
-    dict for {corner values} $means {
-        set cost [expr {max($cost, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-    }
-    set slew 0.0
-    foreach iterm [net_loads [[$buffer findITerm Y] getNet]] {
-        set slew [expr {max($slew, [slew_at [pin_name $iterm]])}]
-    }
-    set distances {}
-    dict for {corner values} [window [dict get $::level_2_pins $buffer]] {
-        lassign $values sum count low high
-        dict set distances $corner [signed_distance [list [expr {$sum / $count}] $low $high] [dict get $mean $corner]]
-    }
-    return [list $cost $slew $distances]
-}
-
-if {[dict size $level_2_pins] > 1} {
-    log_halves "level 2 buffers before their trim"
-    foreach buffer [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $level_2_pins]] {
-        set result [trim $buffer level2 $level_2_sizes level_2_cost $level_2_slew [dict get $figures mean]]
-        if {[llength $result]} {
-            dict set tap_trims $buffer [concat $result [list [$buffer getName]]]
-        }
-    }
-    log_halves "level 2 buffers after their trim"
-    set figures [measure_tree]
-    log_tree 175 "after the level 2 buffers, predicted" $figures
-}
-
-
-# Level 3 buffers next. The clock stage sized them on estimated wires,
+# Level 3 buffers first. The clock stage sized them on estimated wires,
 # and a level 3 net that carries many taps on long routed wires leaves
 # all of them late together (clk_pix_h3_2 of rebuild 26, 18 taps), which
 # a tap can not make up, since a tap at full size can only slow. A
@@ -974,162 +901,31 @@ if {$leaf_count} {
     log_tree 141 "after $leaf_count leaf driver trims, predicted" $figures
 }
 
-
-# The trims above judge a driver by its own registers, at the worse
-# corner of that driver, and keep a size only if it gains least_gain ps.
-# A driver also loads the net of its siblings: on the balanced tree of
-# rebuild 41, clk_pix_tap_23 in BUFx24 in place of BUFx16f brought the
-# registers at the late end 1.0 ps closer to the mean at SS and left
-# the tree 1.2 ps further from it at FF, through the other taps of
-# clk_pix_h3_7, and every level 3 buffer at the late end made the tree
-# worse in a larger size. So a last pass takes the taps and leaf drivers
-# with registers beyond tree_aim of the mean at either corner, and
-# judges each size by the registers of the whole tree at both corners:
-# by the sum, over the groups of registers behind each leaf driver (and
-# those on a tap itself) and over the corners, of how far the group
-# reaches beyond tree_aim. A swap is kept only if that sum falls by
-# tree_least_gain ps, the tree spread at neither corner grows by more
-# than 0.1 ps, and no SRAM lead moves further beyond its budget. A tap swap changes the
-# arrivals behind the taps of its level 3 buffer only, and a leaf swap
-# those behind its tap, so the windows are kept per group and only
-# those are measured again. One swap, the best, is kept in each round.
-set tree_aim        22.0
-set tree_least_gain 0.3
-set tree_rounds     10
-
-# Groups: each leaf driver's registers, and the registers on a tap itself
-set group_pins {}
-set tap_groups {}
-set in_leaf {}
-dict for {leaf pins} $leaf_pins {
-    foreach pin $pins {
-        dict set in_leaf $pin $leaf
-    }
+# Level 2 buffers last but for the SRAM branches. The two halves of the
+# H-tree hang on the level 2 buffers. On the balanced tree of rebuild 41
+# the registers behind clk_pix_h2_0 arrived 5.8 ps (SS) and 10.4 ps (FF)
+# later on average than those behind clk_pix_h2_1, and held the late end
+# at FF (25.7 ps from the mean). There a smaller level 2 buffer was the
+# faster: clk_pix_h2_0 in BUFx16f in place of BUFx24 brought its half
+# 3.0 ps (SS) and 3.4 ps (FF) earlier, left the other half where it was,
+# and left the registers 24.6 ps (SS) and 23.9 ps (FF) from their mean.
+# A level 2 swap moves the registers of a half together, so it comes
+# after the trims of the taps and leaf drivers and leaves their order
+# within the half. Each level 2 buffer is tried in each size, judged by
+# the register spread of the whole tree at the worse corner, and kept if
+# it gains level_2_least_gain ps. The level 2 nets run about 100 um to
+# the level 3 buffers of the north corners, which read 110.8 ps of slew
+# at SS behind BUFx24 on that tree, so the slew at the level 3 inputs is
+# held to level_2_slew: BUFx16f gave 115.6 ps there and BUFx12f 123.5
+# ps. In a balance stage with the level 2 trim first and a tree pass,
+# run on rebuild 41's routed database, level 2 came within 0.4 ps of its
+# prediction of its half mean, while the level 3 and tap trims that
+# followed it did not.
+set level_2_sizes {
+    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
-set pin_level_3 {}
-dict for {buffer pins} $level_3_pins {
-    foreach pin $pins {
-        dict set pin_level_3 $pin $buffer
-    }
-}
-set level_3_taps {}
-set leaf_tap {}
-dict for {tap pins} $tap_pins {
-    set own {}
-    foreach pin $pins {
-        if {[dict exists $in_leaf $pin]} {
-            set leaf [dict get $in_leaf $pin]
-            if {![dict exists $leaf_tap $leaf]} {
-                dict set leaf_tap $leaf $tap
-                dict lappend tap_groups $tap $leaf
-                dict set group_pins $leaf [dict get $leaf_pins $leaf]
-            }
-        } else {
-            lappend own $pin
-        }
-    }
-    if {[llength $own]} {
-        dict lappend tap_groups $tap $tap
-        dict set group_pins $tap $own
-    }
-    dict lappend level_3_taps [dict get $pin_level_3 [lindex $pins 0]] $tap
-}
-
-# Level 3 buffers by the level 2 buffer on their input
-set level_2_level_3 {}
-dict for {buffer pins} $level_3_pins {
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            dict lappend level_2_level_3 [[$iterm getInst] getName] $buffer
-        }
-    }
-}
-proc level_2_groups {buffer} {
-    set groups {}
-    dict for {level_2 buffers} $::level_2_level_3 {
-        if {$buffer in $buffers} {
-            foreach level_3 $buffers {
-                foreach tap [dict get $::level_3_taps $level_3] {
-                    lappend groups {*}[dict get $::tap_groups $tap]
-                }
-            }
-        }
-    }
-    return $groups
-}
-
-# Corner -> {mean spread lead_most lead_least}, and the excess sum
-proc tree_state {group_windows} {
-    set tree {}
-    foreach corner $::corners {
-        set sum 0.0
-        set count 0
-        set low 1e9
-        set high -1e9
-        dict for {group windows} $group_windows {
-            lassign [dict get $windows $corner] group_sum group_count group_low group_high
-            set sum [expr {$sum + $group_sum}]
-            incr count $group_count
-            set low [expr {min($low, $group_low)}]
-            set high [expr {max($high, $group_high)}]
-        }
-        set mean [expr {$sum / $count}]
-        set most -1e9
-        set least 1e9
-        dict for {last pin} $::branch_pins {
-            set lead [expr {$mean - [dict get [late_arrival $pin] $corner]}]
-            set most [expr {max($most, $lead)}]
-            set least [expr {min($least, $lead)}]
-        }
-        dict set tree $corner [list $mean [expr {max($mean - $low, $high - $mean)}] $most $least]
-    }
-    set excess 0.0
-    dict for {group windows} $group_windows {
-        foreach corner $::corners {
-            set mean [lindex [dict get $tree $corner] 0]
-            lassign [dict get $windows $corner] group_sum group_count group_low group_high
-            set excess [expr {$excess + max(0.0, $group_high - $mean - $::tree_aim) + max(0.0, $mean - $group_low - $::tree_aim)}]
-        }
-    }
-    return [list $tree $excess]
-}
-
-# SRAM lead beyond its budget, worst of the corners
-proc tree_lead {tree} {
-    set lead -1e9
-    dict for {corner values} $tree {
-        lassign $values mean spread most least
-        set lead [expr {max($lead, $most - $::sram_lead_budget, -$least)}]
-    }
-    return $lead
-}
-
-proc tree_spread {tree} {
-    return [join [lmap corner $::corners {format "%s %.1f" $corner [lindex [dict get $tree $corner] 1]}] ", "]
-}
-
-# The groups at the early and the late end at each corner, for the log
-proc tree_ends {group_windows tree} {
-    set text {}
-    foreach corner $::corners {
-        set mean [lindex [dict get $tree $corner] 0]
-        set early ""
-        set late ""
-        dict for {group windows} $group_windows {
-            lassign [dict get $windows $corner] group_sum group_count group_low group_high
-            if {$early eq "" || $group_low < $low} {
-                set early [$group getName]
-                set low $group_low
-            }
-            if {$late eq "" || $group_high > $high} {
-                set late [$group getName]
-                set high $group_high
-            }
-        }
-        lappend text [format "%s %.1f behind %s, +%.1f behind %s" $corner [expr {$low - $mean}] $early [expr {$high - $mean}] $late]
-    }
-    return [join $text "; "]
-}
+set level_2_slew       120.0
+set level_2_least_gain 1.0
 
 proc load_slew {inst} {
     set slew 0.0
@@ -1139,117 +935,68 @@ proc load_slew {inst} {
     return $slew
 }
 
-set group_windows {}
-dict for {group pins} $group_pins {
-    dict set group_windows $group [window $pins]
+# Register spread of the whole tree, worst of the corners
+proc level_2_cost {buffer mean} {
+    set cost 0.0
+    set spreads {}
+    dict for {corner values} [window $::registers] {
+        lassign $values sum count low high
+        set tree_mean [expr {$sum / $count}]
+        set spread [expr {max($tree_mean - $low, $high - $tree_mean)}]
+        set cost [expr {max($cost, $spread)}]
+        dict set spreads $corner $spread
+    }
+    return [list $cost [load_slew $buffer] $spreads]
 }
-set tree_kept 0
-for {set round 1} {$round <= $tree_rounds} {incr round} {
-    lassign [tree_state $group_windows] tree excess
-    set lead_now [tree_lead $tree]
-    if {$excess <= 0.0} {
-        break
-    }
 
-    # Drivers of the groups beyond the aim, and the taps and level 3
-    # buffers above them
-    set candidates {}
-    dict for {group windows} $group_windows {
-        foreach corner $corners {
-            set mean [lindex [dict get $tree $corner] 0]
-            lassign [dict get $windows $corner] group_sum group_count group_low group_high
-            if {$group_high - $mean > $tree_aim || $mean - $group_low > $tree_aim} {
-                set tap [expr {[dict exists $leaf_tap $group] ? [dict get $leaf_tap $group] : $group}]
-                if {$group ne $tap} {
-                    dict set candidates $group leaf
-                }
-                dict set candidates $tap tap
-                dict set candidates [dict get $pin_level_3 [lindex [dict get $tap_pins $tap] 0]] level3
-            }
+# Corner -> mean arrival behind each level 2 buffer, for the log
+proc log_halves {label} {
+    set text {}
+    foreach corner $::corners {
+        set means {}
+        dict for {buffer pins} $::level_2_pins {
+            lassign [dict get [window $pins] $corner] sum count
+            lappend means [format %.1f [expr {$sum / $count}]]
         }
+        lappend text "$corner [join $means " / "]"
     }
-
-    set best {}
-    set best_excess [expr {$excess - $tree_least_gain}]
-    dict for {driver kind} $candidates {
-        set present [[$driver getMaster] getName]
-        if {$kind eq "level3"} {
-            set sizes $level_3_sizes
-            set affected [level_2_groups $driver]
-            set slew_limit [expr {max($tap_slew, [load_slew $driver])}]
-        } elseif {$kind eq "tap"} {
-            set sizes $tap_sizes
-            set affected {}
-            foreach tap [dict get $level_3_taps [dict get $pin_level_3 [lindex [dict get $tap_pins $driver] 0]]] {
-                lappend affected {*}[dict get $tap_groups $tap]
-            }
-            set slew_limit $tap_slew
-        } else {
-            set sizes [expr {[string match ICG* $present] ? $gate_sizes : $buffer_sizes}]
-            set affected [dict get $tap_groups [dict get $leaf_tap $driver]]
-            set slew_limit [expr {max($register_slew, [lindex [leaf_cost $driver [dict get $figures mean]] 1])}]
-        }
-        foreach master_name $sizes {
-            if {$master_name eq $present} {
-                continue
-            }
-            swap $driver $master_name
-            if {$kind eq "level3"} {
-                set slew [load_slew $driver]
-            } elseif {$kind eq "tap"} {
-                set slew [slew_at [pin_name [$driver findITerm Y]]]
-            } else {
-                set slew [lindex [leaf_cost $driver [dict get $figures mean]] 1]
-            }
-            if {$slew > $slew_limit} {
-                continue
-            }
-            set trial $group_windows
-            foreach group $affected {
-                dict set trial $group [window [dict get $group_pins $group]]
-            }
-            lassign [tree_state $trial] trial_tree trial_excess
-            set grows 0
-            foreach corner $corners {
-                if {[lindex [dict get $trial_tree $corner] 1] > [lindex [dict get $tree $corner] 1] + 0.1} {
-                    set grows 1
-                }
-            }
-            set trial_lead [tree_lead $trial_tree]
-            if {!$grows && $trial_excess < $best_excess && ($trial_lead <= 0.0 || $trial_lead <= $lead_now)} {
-                set best [list $driver $kind $present $master_name $affected]
-                set best_excess $trial_excess
-            }
-        }
-        swap $driver $present
-    }
-    if {![llength $best]} {
-        utl::info FLW 171 [format "tree pass round %d: spread %s ps, %.1f ps beyond the aim, no size of %d drivers gains %.1f ps; ends %s" \
-            $round [tree_spread $tree] $excess [dict size $candidates] $tree_least_gain [tree_ends $group_windows $tree]]
-        break
-    }
-    lassign $best driver kind present master_name affected
-    swap $driver $master_name
-    foreach group $affected {
-        dict set group_windows $group [window [dict get $group_pins $group]]
-    }
-    lassign [tree_state $group_windows] new_tree new_excess
-    set pins [dict get [dict get [dict create level3 $level_3_pins tap $tap_pins leaf $leaf_pins] $kind] $driver]
-    set distances {}
-    foreach corner $corners {
-        lassign [dict get [window $pins] $corner] sum count low high
-        dict set distances $corner [signed_distance [list [expr {$sum / $count}] $low $high] [lindex [dict get $new_tree $corner] 0]]
-    }
-    dict set tap_trims $driver [list [$driver getName] $kind $present $master_name $distances [$driver getName]]
-    incr tree_kept
-    utl::info FLW 172 [format "tree pass round %d: %s %s from %s to %s, of %d drivers, beyond the aim %.1f to %.1f ps, spread %s to %s ps, predicted %s" \
-        $round $kind [$driver getName] $present $master_name [dict size $candidates] $excess $new_excess \
-        [tree_spread $tree] [tree_spread $new_tree] [corner_values $distances]]
-    utl::info FLW 177 "tree pass round $round: ends [tree_ends $group_windows $new_tree]"
+    utl::info FLW 176 "$label: mean arrival behind [join [lmap buffer [dict keys $::level_2_pins] {$buffer getName}] " / "] [join $text ", "] ps"
 }
-if {$tree_kept} {
+
+if {[dict size $level_2_pins] > 1} {
+    log_halves "level 2 buffers before their trim"
+    set tap_least_gain $least_gain
+    set least_gain $level_2_least_gain
+    foreach buffer [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $level_2_pins]] {
+        set result [trim $buffer level2 $level_2_sizes level_2_cost $level_2_slew [dict get $figures mean]]
+        if {[llength $result]} {
+            dict set tap_trims $buffer [concat $result [list [$buffer getName]]]
+        }
+    }
+    set least_gain $tap_least_gain
+    log_halves "level 2 buffers after their trim"
     set figures [measure_tree]
-    log_tree 173 "after $tree_kept tree pass swaps, predicted" $figures
+    log_tree 175 "after the level 2 buffers, predicted" $figures
+
+    # A level 2 swap moves the register mean, and with it the other half
+    # against the mean: on rebuild 41's balanced tree clk_pix_h2_0 in
+    # BUFx16f left clk_pix_tap_36, behind clk_pix_h2_1, 24.6 ps late at
+    # SS with its earliest register 13 ps late, where a tap pass can bring
+    # it in. So the taps have one more pass, on the same rules, if a level
+    # 2 buffer was trimmed.
+    if {[llength [lsearch -all -index 1 [dict values $tap_trims] level2]]} {
+        set mean [dict get $figures mean]
+        foreach entry [outside_aim taps $mean] {
+            set tap [lindex $entry 0]
+            set result [trim $tap tap $tap_sizes tap_cost $tap_slew $mean]
+            if {[llength $result]} {
+                dict set tap_trims $tap [concat $result [list [$tap getName]]]
+                set mean [shift_mean $mean [dict get $tap_pins $tap] [old_means taps $tap]]
+            }
+        }
+        set figures [measure_tree]
+        log_tree 178 "after the tap pass behind the level 2 buffers, predicted" $figures
+    }
 }
 
 # A driver trimmed twice is reported once, from its size before the stage
