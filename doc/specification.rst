@@ -1385,9 +1385,15 @@ to 7 ps that a routed result departed from its prediction. A tap whose
 registers reach more than 18 ps from the register mean takes the size that
 brings them nearest it, in two passes. A tap still early beyond 18 ps in its
 slowest usable size gets a delay cell at its input, and a leaf driver whose own
-registers reach beyond 18 ps is sized too. An SRAM branch whose lead lies
-outside 5 to 25 ps takes the last-buffer size nearest 15 ps. A change is kept
-only if it gains at least 3 ps at the worse corner. Only the changed drivers
+registers reach beyond 18 ps is sized too. A change is kept only if it gains
+at least 3 ps at the worse corner. Each level 2 buffer then takes the size
+that brings the registers of the whole tree nearest their mean at the worse
+corner, if that gains at least 1 ps, with the slew at the level 3 inputs held
+to 120 ps at SS (the north level 3 buffers sit about 100 um from their level 2
+buffer and read about 110 ps behind the largest size). A level 2 swap moves
+one half of the H-tree as a whole, and with it the register mean, so the taps
+then have one more pass. An SRAM branch whose lead lies outside 5 to 25 ps
+takes the last-buffer size nearest 15 ps. Only the changed drivers
 are legalized, and only their nets are routed again. A route that stops on a
 pin without an access point is retried as in the timing ECO, and markers that
 the retry leaves are repaired by a second route in a session of its own.

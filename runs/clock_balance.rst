@@ -467,3 +467,185 @@ threshold-voltage recovery and the sign-off were not run on this
     clk_pix_tap_49_delay9249             delay        none                   BUFx3_ASAP7_75t_R          -24.8      15.3      17.9     -18.9      -7.5       6.1
     window/pipe_gate.gate_clone_2        leaf         ICGx5_ASAP7_75t_SL     ICGx2_ASAP7_75t_SL         -14.7     -24.1     -14.8     -13.9     -25.3     -15.6
     sram_clock_2_pin                     branch       BUFx6f_ASAP7_75t_SL    BUFx4_ASAP7_75t_SL          41.9      23.6      24.3      29.5      18.7      19.3
+
+11 The level 2 buffers (balance 6 and 7)
+========================================
+
+Rebuild 41 (8b94fd6), the release run of release 1.5, left the registers
+25.6 ps from their mean at FF on the final database, against 25 ps; its
+balance stage measured 24.6 ps at SS and 25.7 ps at FF. The late end at FF
+was a set of leaf drivers behind ``clk_pix_tap_23`` and ``clk_pix_tap_5``
+(``clk_pix_h3_7``) and ``clk_pix_tap_6`` (``clk_pix_h3_1``), all behind
+``clk_pix_h2_0``. On the balanced and extracted database the registers
+behind ``clk_pix_h2_0`` arrived at 301.1 ps (SS) and 215.7 ps (FF) on
+average, and those behind ``clk_pix_h2_1`` at 295.3 and 205.3 ps. The latest
+leaf driver, ``gain_grid/node_buffer[2].entry[1].entry_gate.gate``
+(``ICGx8DC``, the largest gate), drives five registers in two clusters, three
+at x = 136 to 141 um and two at x = 178 to 181 um, so its own registers differ
+by 7 ps.
+
+11.1 Trials on the balanced tree
+--------------------------------
+
+Each size was swapped in place on rebuild 41's 5_balance.odb with its own
+extraction read at SS and FF, and the register spread read with the stage's
+procedures (late arrivals with the SDC's derates, ps). The slew is the
+worst at the level 3 inputs at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_pix_h2_0``
+     - ``clk_pix_h2_1``
+     - slew behind ``clk_pix_h2_0``
+     - half means SS
+     - half means FF
+     - spread SS
+     - spread FF
+   * - BUFx24 (as built)
+     - BUFx24 (as built)
+     - 110.8
+     - 301.1 / 295.3
+     - 215.7 / 205.3
+     - 24.6
+     - 25.7
+   * - BUFx16f
+     - BUFx24
+     - 115.6
+     - 298.1 / 295.3
+     - 212.3 / 205.3
+     - 24.6
+     - 23.9
+   * - BUFx12f
+     - BUFx24
+     - 123.5
+     - 298.9 / 295.3
+     - 211.1 / 205.3
+     - 24.3
+     - 23.4
+   * - BUFx10
+     - BUFx24
+     - 131.1
+     - 309.2 / 295.1
+     - 216.1 / 205.2
+     - 29.3
+     - 26.2
+   * - BUFx24
+     - BUFx16f
+     - 110.8
+     - 301.1 / 291.2
+     - 215.7 / 201.3
+     - 27.0
+     - 28.0
+   * - BUFx24
+     - BUFx10
+     - 110.8
+     - 300.8 / 298.5
+     - 215.6 / 203.5
+     - 25.0
+     - 26.7
+
+A smaller level 2 buffer down to BUFx12f was the faster, and a swap of one
+level 2 buffer left the other half within 0.3 ps. A larger level 3 buffer or
+tap at the late end made the tree worse: ``clk_pix_h3_7`` in BUFx16f gave
+25.8 and 27.4 ps, in BUFx24 29.8 and 31.1 ps, and ``clk_pix_tap_23`` in
+BUFx24 23.6 ps at SS but 26.9 ps at FF, through the other taps of
+``clk_pix_h3_7``. A smaller level 3 buffer made its own registers later
+(``clk_pix_h3_7`` in BUFx10: 33.1 and 30.4 ps). At the leaf drivers at the
+ends, a larger gate than the present one was either the largest already or
+left the spread as it was, and a smaller gate passed the 69 ps slew limit at
+the register pins or moved the end further.
+
+11.2 Level 2 first, with a last tree pass (balance 6)
+-----------------------------------------------------
+
+Commit 323cc33 sized the level 2 buffers before all other trims, judged by
+the difference of the half means, and added a last pass that sized leaf
+drivers, taps and level 3 buffers by the whole tree's registers beyond 22 ps
+of the mean. It ran through flow/clock_balance.sh on a copy of rebuild 41's
+build folder (run s1 of runs.rst). ``clk_pix_h2_0`` went to BUFx16f, and
+the half means came within 0.4 ps of their prediction (SS 298.5 predicted,
+298.1 measured; FF 212.5 and 212.3). The trims after it did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trim
+     - SS predicted
+     - SS after
+     - FF predicted
+     - FF after
+   * - ``clk_pix_h3_2`` BUFx10 to BUFx24
+     - 16.8
+     - 21.2
+     - 19.0
+     - 24.9
+   * - ``clk_pix_tap_30`` BUFx24 to BUFx8 (moved)
+     - 8.8
+     - -6.5
+     - -6.4
+     - -5.1
+   * - ``gain_grid/node_buffer[1].entry[6].entry_gate.gate_clone_4``
+     - -22.8
+     - -15.6
+     - -22.5
+     - -15.8
+   * - registers from their mean, whole tree
+     - 24.5
+     - 26.9
+     - 24.9
+     - 27.5
+
+The late end stayed behind ``clk_pix_tap_23`` (+26.9 ps at SS, +27.5 ps at
+FF), so the run was stopped during the ECO and the order was not kept.
+
+11.3 Level 2 after the leaf trims, with one more tap pass (balance 7)
+---------------------------------------------------------------------
+
+Commit c6014e2 keeps the trims of rebuild 41's stage in their order and adds
+the level 2 buffers after the leaf drivers, each judged by the register
+spread of the whole tree at the worse corner and kept if that gains 1 ps,
+with the slew at the level 3 inputs held to 120 ps at SS. Since a level 2
+swap moves the register mean, the taps then have one more pass on the usual
+rules. It ran through flow/clock_balance.sh on a copy of rebuild 41's build
+folder (23 min, beside the release run): ``clk_pix_h2_0`` went from BUFx24 to
+BUFx16f and ``clk_pix_tap_36`` from BUFx4 to BUFx8, beside the 19 trims of
+rebuild 41's stage; 44 nets were routed again without markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (limit)
+     - SS predicted
+     - SS after
+     - FF predicted
+     - FF after
+   * - registers from their mean (25)
+     - 23.0
+     - 24.2
+     - 24.5
+     - 23.9
+   * - skew, registers and macros (80)
+     - 47.2
+     - 49.2
+     - 50.1
+     - 50.0
+   * - SRAM lead, most (30)
+     - 24.2
+     - 25.0
+     - 25.6
+     - 26.1
+   * - SRAM lead, least (at least 0)
+     - 15.7
+     - 15.3
+     - 8.1
+     - 8.4
+
+The half means came within 0.4 ps of their prediction and within 0.2 ps of
+the trial on the balanced tree (298.1 ps at SS and 212.3 ps at FF behind
+``clk_pix_h2_0``, 295.1 and 205.2 ps behind ``clk_pix_h2_1``). The late end
+at SS is now behind ``clk_pix_tap_8`` and
+``gain_grid/table_port.data_gate.gate`` (+24.2 ps), and at FF behind
+``clk_pix_tap_5``, ``clk_pix_tap_23`` and
+``pd_locator/table_port.data_gate.gate_clone_3`` (+23.9 ps); the early end
+lies at -18.5 ps (SS) and -15.9 ps (FF) behind ``clk_pix_tap_48``.

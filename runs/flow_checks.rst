@@ -107,6 +107,13 @@ The inputs and the lines that the checks printed are listed below.
      - no marker file (``make check-balance-stops``); a file of three
        markers must count 3 and an empty one 0
      - ``[ERROR FLW-0134] the router wrote no marker file ...``
+   * - the balance stage's level 2 buffers (FLW-0174, find_tree in
+       flow/clock_balance.tcl)
+     - one register of the placed design put behind a tap and a level 3
+       buffer on its own clock net, with no level 2 buffer (``make
+       check-balance-stops``)
+     - ``[ERROR FLW-0174] level 3 buffer clk_pix_h3_0 hangs on no level 2
+       buffer``
    * - the timing correlation join (scripts/timing_correlation.py)
      - a view without the start kind column, one with an unparsed slack
        and a missing file (tests/cases/timing_correlation, ``make

@@ -5,6 +5,9 @@
 
 # Cases, on the placed database DATABASE:
 #  tree:      no clock tree yet, so find_tree must stop with FLW-0121
+#  level 2:   one register put behind a tap and a level 3 buffer on its
+#             own clock net, no level 2 buffer, where find_tree must stop
+#             with FLW-0174
 #  arrival:   a register clock pin has an arrival at SS and FF, and its
 #             data pin none, where late_arrival must stop with FLW-0122
 #  no-file:   no marker file, route_markers must stop with FLW-0134
@@ -77,6 +80,24 @@ if {[expect_stop "tree case" 121 find_tree]} {
         incr misses
     }
 }
+
+# A register put behind a tap and a level 3 buffer on its own clock net,
+# with no level 2 buffer, where find_tree must stop with FLW-0174
+set register_pin [lindex $registers end]
+set register_iterm [[$block findInst [file dirname $register_pin]] findITerm [file tail $register_pin]]
+set clock_net [$register_iterm getNet]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set tap [odb::dbInst_create $block $buffer_master clk_pix_tap_0]
+set level_3 [odb::dbInst_create $block $buffer_master clk_pix_h3_0]
+set tap_net [odb::dbNet_create $block clk_pix_tap_0_net]
+set level_3_net [odb::dbNet_create $block clk_pix_h3_0_net]
+$register_iterm disconnect
+$register_iterm connect $tap_net
+[$tap findITerm Y] connect $tap_net
+[$tap findITerm A] connect $level_3_net
+[$level_3 findITerm Y] connect $level_3_net
+[$level_3 findITerm A] connect $clock_net
+expect_stop "level 2 case, [$clock_net getName] to clk_pix_h3_0 to clk_pix_tap_0 to $register_pin" 174 find_tree
 
 # Clock arrival at both corners
 set clock_pin [lindex $registers 0]
