@@ -12,12 +12,10 @@ views. Each copy sits with its southwest corner beside the clock generator of
 its own sensor receiver. The function and the ports are defined in the
 gauze_pdc block specification and in the gauze_pdc interface document.
 
-These notes describe release 1.5 of the block (commit 8b94fd6). Its sign-off
-run gave SIGNOFF PASS, and two of the project's own targets are open: the die
-is 1.952:1, not 2:1, and the registers lie up to 25.6 ps from their mean at
-FF against 25 ps. Both stand in the sign-off configuration's list of open
-items. The release record
-holds that run. The figures below name the run that measured them, and the
+These notes describe release 1.5 of the block (commit c6014e2). Its sign-off
+run gave SIGNOFF PASS and every check of the project's own passed, but one
+target is open: the die is 1.952:1, not 2:1. It stands in the sign-off
+configuration's list of open items. The release record holds that run. The figures below name the run that measured them, and the
 table of flow runs lists every run.
 
 2 Outline and placement
@@ -140,14 +138,14 @@ because the fakeram Liberty is typical only and the macros have no layout.
      - value
      - run
    * - total, sustained workload, TT
-     - 61.18 mW (about 87 mA on each rail)
-     - rebuild 41 (release 1.5)
+     - 61.17 mW (about 87 mA on each rail)
+     - rebuild 42 (release 1.5)
    * - of which SRAM macros (estimate)
      - 44.9 mW
-     - rebuild 41 (release 1.5)
+     - rebuild 42 (release 1.5)
    * - of which clock network
      - 6.8 mW
-     - rebuild 41 (release 1.5)
+     - rebuild 42 (release 1.5)
    * - SRAM powers counted for IR drop
      - 3.0 mW for each ``fakeram7_256x256``, 1.2 mW for ``fakeram_256x64``,
        0.8 mW for ``fakeram7_128x64``
@@ -175,11 +173,11 @@ The block's measured drop is listed below.
    * - ``VDD``
      - 3% (21 mV at 0.7 V)
      - 1.34%, at ``pd_locator/mask_memory.macro``
-     - rebuild 41 (release 1.5)
+     - rebuild 42 (release 1.5)
    * - ``VSS``
      - 3% (21 mV at 0.7 V)
      - 2.34%, at ``clk_pix_tap_22``
-     - rebuild 41 (release 1.5)
+     - rebuild 42 (release 1.5)
 
 Both rails of release 1.5 stay within the block's 3%, so the parent's grid
 takes the chip's static budget less 3% on each rail.
@@ -210,12 +208,12 @@ below.
      - value
      - run
    * - ``clk_ctl`` mean against ``clk_pix`` mean
-     - 9.0 ps at SS, 17.4 ps at FF
-     - rebuild 41 (release 1.5)
+     - 7.6 ps at SS, 15.8 ps at FF
+     - rebuild 42 (release 1.5)
    * - mean clock arrival at the ``clk_pix`` port registers, as the sign-off
        clocks check measures it
-     - 274.6 ps at SS, 194.3 ps at FF
-     - rebuild 41 (release 1.5)
+     - 273.2 ps at SS, 192.8 ps at FF
+     - rebuild 42 (release 1.5)
 
 A ``clk_ctl`` pin edge later than the ``clk_pix`` edge by ``t`` takes ``t``
 from the hold slack of the paths from ``clk_pix`` to ``clk_ctl`` and from the
@@ -224,7 +222,7 @@ does the reverse. The pin offset must stay within the smaller of the two
 slacks in each direction, at each corner. The worst slacks of the register
 paths between the domains are listed below, from the final database and its
 SPEF with the functional constraints, which hold the setup and hold
-uncertainty (scripts/crossing_slack.tcl, run rebuild 41, release 1.5).
+uncertainty (scripts/crossing_slack.tcl, run rebuild 42, release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -235,19 +233,19 @@ uncertainty (scripts/crossing_slack.tcl, run rebuild 41, release 1.5).
      - setup at FF
      - hold at FF
    * - ``clk_pix`` to ``clk_ctl``
-     - 191.7 ps
-     - 44.9 ps
-     - 505.9 ps
-     - 20.9 ps
+     - 194.7 ps
+     - 42.0 ps
+     - 509.4 ps
+     - 17.7 ps
    * - ``clk_ctl`` to ``clk_pix``
-     - 15.6 ps
-     - 84.8 ps
-     - 464.7 ps
-     - 7.1 ps
+     - 12.6 ps
+     - 87.8 ps
+     - 461.5 ps
+     - 10.6 ps
 
-The block therefore allows a ``clk_ctl`` pin edge up to 15.6 ps later than
+The block therefore allows a ``clk_ctl`` pin edge up to 12.6 ps later than
 the ``clk_pix`` edge (setup of the paths from ``clk_ctl`` to ``clk_pix`` at
-SS) and up to 7.1 ps earlier (hold of the paths from ``clk_ctl`` to
+SS) and up to 10.6 ps earlier (hold of the paths from ``clk_ctl`` to
 ``clk_pix`` at FF). The parent's own clock uncertainty at the pins counts
 within these figures.
 
@@ -257,9 +255,9 @@ within these figures.
 The Liberty views carry the block's insertion delay in their arcs, so the
 parent's clock tree balances each copy at its clock pins against the arcs of
 the views. The insertion delay target of the specification is at most 350 ps
-with 80 ps of skew. In release 1.5 the latest clock arrival was 322.4 ps at
-SS and 235.5 ps at FF, with 48.4 ps and 53.3 ps of skew over registers and
-SRAM clock pins (run rebuild 41, project clock script). A top balanced to the
+with 80 ps of skew. In release 1.5 the latest clock arrival was 320.6 ps at
+SS and 232.1 ps at FF, with 49.2 ps and 50.0 ps of skew over registers and
+SRAM clock pins (run rebuild 42, project clock script). A top balanced to the
 views of an earlier stage would be off by the difference, so the views of the
 final database are used.
 
@@ -292,7 +290,7 @@ interface document, section 5.
 
 Every flop is a scan flop on one of eight chains, stitched by placement
 order. The chain lengths below are those of the final netlist of run
-rebuild 41 (release 1.5), as the project's scan flush traced them.
+rebuild 42 (release 1.5), as the project's scan flush traced them.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +384,7 @@ parent must launch and capture within these budgets at SS.
 The ready inputs pass one mux level before their register, and their input
 delay is that of their interface. Port registers lie within 25 ps of the mean
 register arrival as specified, and the sign-off clocks check measured a port
-skew of 18.1 ps at SS in run rebuild 41 (release 1.5).
+skew of 16.6 ps at SS in run rebuild 42 (release 1.5).
 
 7.2 Shift mode
 --------------

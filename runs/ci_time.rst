@@ -188,3 +188,10 @@ home folder passed in 707 s (11 min 47 s).
 Run ci 17 repeated it on commit 37f4b50, the release 1.5 record, whose flow
 inputs are those of 8b94fd6, alone on the machine: ``.ci/run`` in a clean
 clone with an empty home folder passed in 583 s (9 min 43 s).
+
+Run ci 18 ran ``.ci/run`` on commit 7676fe1, whose flow inputs are those
+of c6014e2 (the release commit, with the level 2 trim of the balance
+stage) and which adds the level 2 case to ``make check-balance-stops``,
+beside the ECO of rebuild 42 and the sign-off of run balance 7: ``.ci/run``
+in a clean clone with an empty home folder passed in 501 s (8 min 21 s),
+and the new case stopped ``find_tree`` with FLW-0174 as it must.

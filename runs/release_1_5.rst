@@ -5,12 +5,12 @@ Release 1.5 record
 1 Release
 =========
 
-Release 1.5 of gauze_pdc is commit 8b94fd6. The signoff command signs the
-block off (SIGNOFF PASS). Two targets of the project's own checks are
-missed and listed in signoff/pending: the die is 1.952:1, not 2:1, and the
-registers lie up to 25.6 ps from their mean at FF, against 25 ps.
+Release 1.5 of gauze_pdc is commit c6014e2. The signoff command signs the
+block off (SIGNOFF PASS), and every check of the project's own passes at SS
+and FF. One target is missed and listed in signoff/pending: the die is
+1.952:1, not 2:1.
 
-Commit 8b94fd6 carries these changes since release 1.4 (commit 277c5b7):
+Commit c6014e2 carries these changes since release 1.4 (commit 277c5b7):
 
 - **A read no longer overtakes a held write.** ``pdc_control`` started a
   read whenever no write started in the same cycle. A write whose address
@@ -43,17 +43,29 @@ Commit 8b94fd6 carries these changes since release 1.4 (commit 277c5b7):
 - **Crossing slacks.** scripts/crossing_slack.tcl (``make crossing-slack``,
   also run by ``make signoff``) gives the worst setup and hold slacks of
   the register paths between ``clk_pix`` and ``clk_ctl``.
-- **Clock balance.** The padding of resized drivers is set by database
-  instance, because a name with escaped brackets stopped the stage.
+- **Clock balance.** After its other trims the balance stage sizes the two
+  level 2 buffers of the H-tree, judged by the register spread of the whole
+  tree, and gives the taps one more pass; the registers now lie within
+  24.2 ps of their mean at SS and 23.9 ps at FF (section 8). The padding of
+  resized drivers is set by database instance, because a name with escaped
+  brackets stopped the stage.
 
-The release run is rebuild 41. It was a clean clone of commit 8b94fd6
+The release run is rebuild 42. It was a clean clone of commit c6014e2
 beside the project, with an empty build folder, and one uninterrupted
-``make signoff SIGNOFF_ARGS=--record`` on 8 threads, from 18:55 to 21:14 on
-2026-12-23 (2 h 18 min). runs/signoff.csv is the figure record that it
-wrote. CI of the same commit (ci 16) ran beside its first stages and passed
-in 707 s. No repeat build of the release commit was run, and
-``signoff run --release`` was not run, because the list of open items is
-not empty.
+``make signoff SIGNOFF_ARGS=--record`` on 8 threads, from 23:43 on 2026-12-23 to 01:49 on 2026-12-24 (2 h 6 min).
+runs/signoff.csv is the figure record that it wrote. Run balance 7, the
+same commit on a copy of rebuild 41's build folder, ran beside it from the
+balance stage on and gave the same balance figures and sign-off verdict
+ahead of it; every stage output of the two runs from the balance stage
+through the views has the same digest. No second clean build of the release
+commit was run, and ``signoff run --release`` was not run, because the list
+of open items is not empty.
+
+Rebuild 41, a clean-clone ``make signoff SIGNOFF_ARGS=--record`` of commit
+8b94fd6 (the same RTL, floorplan and flow without the level 2 trim), was
+the first release run of release 1.5. It gave SIGNOFF PASS with 28 checks
+passed, and its registers lay 24.6 ps from their mean at SS and 25.6 ps at
+FF, so the project's clock check failed at FF (section 8).
 
 2 Verdict
 =========
@@ -64,22 +76,21 @@ The sign-off's verdict line of the release run:
 
     SIGNOFF PASS gauze_pdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``make signoff`` exited 1, because the project's clock check failed at FF.
-The sign-off's figures include these:
+``make signoff`` exited 0. The sign-off's figures include these:
 
-- **Setup at SS:** +4.4 ps (``rst_pix_n`` to ``control/_3963_/D``, a reset
-  input against its port budget); +6.7 ps to an output port
-  (``gain_grid/_31433_/QN`` to ``scan_out[5]``); +6,262 ps in the shift
+- **Setup at SS:** +4.0 ps (``rst_pix_n`` to ``control/_3956_/D``, a reset
+  input against its port budget); +8.1 ps to an output port
+  (``gain_grid/_31168_/QN`` to ``scan_out[6]``); +6,262 ps in the shift
   mode.
-- **Hold at FF:** +4.9 ps in both modes (``gain_grid/_30942_/QN`` to
-  ``gain_grid/_31034_/SI``).
+- **Hold at FF:** +5.0 ps in both modes (``stream_in/_2930_/QN`` to
+  ``line_buffer/_7295_/D``).
 - **Electrical:** 0 slew and capacitance pins over their limits, worst slew
   296.1 ps at SS (``line_buffer/place4387/A``).
 - **Static drop:** VDD 1.34% (9.4 mV) at ``pd_locator/mask_memory.macro``
   and VSS 2.34% (16.4 mV) at ``clk_pix_tap_22``.
 - **Clocks:** clock slew 55.8 ps at TT (0 of 8,873 pins over) and port
-  skew 18.1 ps at SS, against 45.45 ps.
-- **Power:** 61.18 mW on the sustained workload at TT, 6.80 mW of it in
+  skew 16.6 ps at SS, against 45.45 ps.
+- **Power:** 61.17 mW on the sustained workload at TT, 6.79 mW of it in
   the clock network and 44.89 mW in the SRAM macros.
 - **Coverage and mutants:** line and branch coverage 99.6% and 98.8%;
   mutants 30 of 30 caught, with 3 others proved equivalent.
@@ -100,13 +111,13 @@ with the views' SPEF.
      - result
    * - insertion delay, latest sink
      - at most 350 ps
-     - 322.4
-     - 235.5
+     - 320.6
+     - 232.1
      - pass
    * - ``clk_pix`` skew, registers and macros
      - at most 80 ps
-     - 48.4
-     - 53.3
+     - 49.2
+     - 50.0
      - pass
    * - ``clk_ctl`` skew
      - at most 80 ps
@@ -115,9 +126,9 @@ with the views' SPEF.
      - pass
    * - ``clk_pix`` registers from their mean
      - at most 25 ps
-     - 24.6
-     - 25.6
-     - **fail at FF**, listed as ``clock_spread``
+     - 24.2
+     - 23.9
+     - pass
    * - ``clk_ctl`` registers from their mean
      - at most 25 ps
      - 3.6
@@ -125,18 +136,18 @@ with the views' SPEF.
      - pass
    * - SRAM clock pins early of the mean, most
      - at most 30 ps
-     - 23.8
-     - 27.7
+     - 25.0
+     - 26.1
      - pass
    * - SRAM clock pins early of the mean, least
      - at least 0 ps
-     - 16.7
-     - 7.0
+     - 15.3
+     - 8.4
      - pass
    * - ``clk_ctl`` mean from ``clk_pix`` mean
      - at most 30 ps
-     - 9.0
-     - 17.4
+     - 7.6
+     - 15.8
      - pass
    * - scan flush, eight chains
      - every bit through
@@ -157,20 +168,16 @@ with the views' SPEF.
      - SLVT at most 35%, RVT at least 30%
      - none
      - none
-     - pass (SLVT 1.8%, RVT 93.2%)
+     - pass (SLVT 1.8%, RVT 93.1%)
    * - utilization
      - 54% +/- 1 at the floorplan
      - none
      - none
      - pass (54.1%)
 
-The balance stage predicted 24.3 ps at SS and 26.4 ps at FF after its 19
-trims and measured 24.6 and 25.7 ps on its own extraction. The ECO kept
-every clock wire and clock cell (``PASS  clock tree unchanged: 840 wires
-and 9719 cells equal``). The placement is not that of release 1.4, because
-the mended RTL gives another netlist (7,337.5 um2 against 7,307.4 um2), and
-its clock stage estimated 29.0 ps where release 1.4's tree passed with
-0.3 ps to spare. A balance trim aimed at the FF corner was not tried.
+The balance stage predicted 23.0 ps at SS and 24.5 ps at FF after its 21
+trims and measured 24.2 and 23.9 ps on its own extraction. The ECO kept
+every clock wire and clock cell (``PASS  clock tree unchanged: 840 wires and 9719 cells equal``).
 
 3 Crossing slacks
 =================
@@ -180,17 +187,19 @@ worst slacks of the register paths between the two clocks:
 
 ::
 
-    CROSSING  SS  setup  clk_pix -> clk_ctl     191.7 ps  stream_in/_2864_/QN -> control/_4185_/D
-    CROSSING  SS  hold   clk_pix -> clk_ctl      44.9 ps  control/_3939_/QN -> control/_4366_/D
-    CROSSING  SS  setup  clk_ctl -> clk_pix      15.6 ps  control/_4182_/QN -> stream_in/_2746_/D
-    CROSSING  SS  hold   clk_ctl -> clk_pix      84.8 ps  control/_4129_/QN -> control/_4033_/D
-    CROSSING  FF  setup  clk_pix -> clk_ctl     505.9 ps  stream_in/_2864_/QN -> control/_4185_/D
-    CROSSING  FF  hold   clk_pix -> clk_ctl      20.9 ps  control/_3939_/QN -> control/_4366_/D
-    CROSSING  FF  setup  clk_ctl -> clk_pix     464.7 ps  control/_4182_/QN -> stream_in/_2746_/D
-    CROSSING  FF  hold   clk_ctl -> clk_pix       7.1 ps  control/_4342_/QN -> control/_4015_/D
+    CROSSING  SS  setup  clk_pix -> clk_ctl     194.7 ps  stream_in/_2864_/QN -> control/_4185_/D
+    CROSSING  SS  hold   clk_pix -> clk_ctl      42.0 ps  control/_3939_/QN -> control/_4366_/D
+    CROSSING  SS  setup  clk_ctl -> clk_pix      12.6 ps  control/_4182_/QN -> stream_in/_2746_/D
+    CROSSING  SS  hold   clk_ctl -> clk_pix      87.8 ps  control/_4129_/QN -> control/_4033_/D
+    CROSSING  FF  setup  clk_pix -> clk_ctl     509.4 ps  stream_in/_2864_/QN -> control/_4185_/D
+    CROSSING  FF  hold   clk_pix -> clk_ctl      17.7 ps  control/_3939_/QN -> control/_4366_/D
+    CROSSING  FF  setup  clk_ctl -> clk_pix     461.5 ps  control/_4182_/QN -> stream_in/_2746_/D
+    CROSSING  FF  hold   clk_ctl -> clk_pix      10.6 ps  control/_4342_/QN -> control/_4015_/D
 
 A ``clk_ctl`` pin edge may therefore lag the ``clk_pix`` edge by up to
-15.6 ps and lead it by up to 7.1 ps. The integration notes, section 5.1,
+12.6 ps and lead it by up to 10.6 ps. Rebuild 41 had allowed 15.6 ps and
+7.1 ps; the two runs differ only in the balance stage's trims of the
+``clk_pix`` tree. The integration notes, section 5.1,
 list these figures. The script reads the SPEF before the SDC, as the
 sign-off does, and it was not compared path by path with the sign-off's
 own timing reports.
@@ -198,8 +207,11 @@ own timing reports.
 4 Stages and figures
 ====================
 
-The stages of rebuild 41 ended at the times below (file times of their
-outputs).
+The stages of rebuild 42 ended at the times below (file times of their
+outputs; 2026-12-23 and 12-24). Run balance 7 and, until 01:13, CI run ci
+18 ran beside it. The digests of its stage outputs equal rebuild 41's from
+the synthesis through the route, and run balance 7's, which started from a
+copy of rebuild 41's build folder, from the balance stage through the views.
 
 .. list-table::
    :header-rows: 1
@@ -208,31 +220,31 @@ outputs).
      - ended
      - figures
    * - synthesis, floorplan and placement
-     - 19:04
+     - 23:51
      - 7,337.5 um2 of cells; die 307.746 x 157.680 um from the frozen area
    * - clock tree
-     - 19:20
+     - 00:06
      - registers 29.0 ps from their mean (estimate)
    * - global and detailed route
-     - 19:56
+     - 00:38
      - 27.2 ps at SS and 30.3 ps at FF after the global route
    * - clock balance
-     - 20:17
-     - 19 trims; 30.6 / 26.4 ps before, 24.6 / 25.7 ps after
+     - 01:01
+     - 21 trims; 30.6 / 26.4 ps before, 24.2 / 23.9 ps after
    * - routed ECO, one round
-     - 20:36
-     - 269 nets routed again in 673 s, 0 markers; setup +5.7 ps, hold
-       +4.9 ps; every clock wire and clock cell unchanged
+     - 01:20
+     - 215 nets routed again in 686 s, 0 markers; setup +7.4 ps, hold
+       +5.0 ps; every clock wire and clock cell unchanged
    * - threshold-voltage recovery
-     - 20:44
-     - 19,549 cells raised, no net routed again; setup +5.0 ps, hold
-       +4.9 ps
+     - 01:28
+     - 19,534 cells raised, no net routed again; setup +5.0 ps, hold
+       +5.0 ps
    * - views, GDS and pictures
-     - 20:51
+     - 01:32
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
    * - signoff run, own checks and crossing slacks
-     - 21:14
-     - SIGNOFF PASS, 28 passed; the register spread fails at FF
+     - 01:49
+     - SIGNOFF PASS, 28 passed; every own check passes
 
 5 Tests of the two faults
 =========================
@@ -245,7 +257,7 @@ are the tests' own.
 
    * - test
      - RTL of 277c5b7
-     - RTL of 8b94fd6
+     - RTL of 8b94fd6 and c6014e2
    * - tables run, read behind a held write, register
      - ``BENCH FAIL read of 0x000c taken 1 clk_ctl cycles after a write of
        0x000c with 2 responses waiting gave 0x00002f46, expected 0x0000735c``
@@ -322,13 +334,41 @@ scripts/check_floorplan.py reports it as a listed miss.
 From the release run:
 
 - the leakage record, doc/leakage.rst and its tables doc/leakage_tables.rst
-  (``make leakage RUN="rebuild 41"`` on its build folder): 225.0 uW before
-  and 61.8 uW after the recovery;
+  (``make leakage RUN="rebuild 42"`` on its build folder): 224.7 uW before
+  and 62.0 uW after the recovery;
 - the integration notes' figures and the crossing slack table,
   doc/integration.rst;
-- the clock tables of the final database, runs/clock_tables/rebuild41.*
+- the clock tables of the final database, runs/clock_tables/rebuild42.*
   (``make clock-table`` on its build folder);
-- the three layout pictures in runs/.
+- the timing correlation tables, runs/timing_correlation_rebuild42_tables.txt
+  (``make timing-correlation`` on its build folder, joined again with the
+  run's name); runs/timing_correlation_tables.txt stays rebuild 31's, which
+  its record discusses;
+- the three layout pictures in runs/, which show the routed database before
+  the balance stage and equal rebuild 41's.
 
-The timing correlation tables were not made again and stay those of
-release 1.4's build.
+8 Register spread in rebuild 41 and the level 2 trim
+=====================================================
+
+Rebuild 41 (commit 8b94fd6) ended with the registers 24.6 ps from their
+mean at SS and 25.6 ps at FF on the extracted final database, so the
+project's clock check failed at FF and ``make signoff`` exited 1. Its
+balance stage had predicted 24.3 and 26.4 ps after 19 trims and measured
+24.6 and 25.7 ps. The late end at FF lay behind the taps of
+``clk_pix_h3_7`` and ``clk_pix_h3_1``, both on ``clk_pix_h2_0``, whose
+registers arrived 10.4 ps later at FF, on average, than those behind
+``clk_pix_h2_1`` (5.8 ps at SS). Trials on its balanced and extracted
+database found that a smaller level 2 buffer was the faster, and that
+``clk_pix_h2_0`` in BUFx16f left 24.6 ps at SS and 23.9 ps at FF
+(clock_balance.rst, section 11.1).
+
+A first stage that sized the level 2 buffers before the other trims and
+added a tree-wide pass at the end (commit 323cc33, run balance 6) predicted
+24.5 and 24.9 ps and measured 26.9 and 27.5 ps, because a level 3 trim and
+a moved tap that the new mean called for came 6 ps and 15 ps off their
+predictions. Commit c6014e2 keeps rebuild 41's trims and adds the level 2
+buffers after them, with one more tap pass (run balance 7). Rebuild 42
+then trimmed exactly as run balance 7 did: ``clk_pix_h2_0`` from BUFx24 to
+BUFx16f, held to 120 ps of slew at the level 3 inputs, and
+``clk_pix_tap_36`` from BUFx4 to BUFx8, beside rebuild 41's 19 trims.
+

@@ -101,6 +101,15 @@ port, +2.74 ps). The tables committed with this record stay those of
 rebuild 31, the run the sections below discuss; rebuild 33's databases
 equal rebuild 31's up to the balance stage.
 
+``make timing-correlation`` on the build folder of release 1.5's release
+run, rebuild 42 (commit c6014e2), wrote
+runs/timing_correlation_rebuild42_tables.txt, which the sections below do
+not discuss. Its worst setup slack at SS is +1.4 ps placed, -0.2 ps after
+the clock stage, -59.6 ps after the global route, -19.8 ps routed, -19.7 ps
+balanced and +5.0 ps final; the sign-off slack check of the same run read
++4.0 ps (``rst_pix_n`` to ``control/_3956_/D``). The final view and the
+sign-off were not compared endpoint by endpoint in that run.
+
 Derates, the SPEF corner, clock reconvergence credit and the macro derate
 needed no change: both read the same SDC with its derates, at SS alone.
 Register-to-register paths did not move with the change; only paths that

@@ -14,19 +14,21 @@ application processor places it twice (main and ultra-wide camera).
 
 ## 1 Release
 
-Release 1.5 is commit 8b94fd6. Its release run, rebuild 41, was one
+Release 1.5 is commit c6014e2. Its release run, rebuild 42, was one
 `make signoff SIGNOFF_ARGS=--record` of that commit from a clean clone on 8
-threads (2 h 18 min). It ended in **SIGNOFF PASS gauze_pdc: 28 passed**,
-and runs/signoff.csv is its figure record. Two targets of the project's own
-are missed and listed in signoff/pending, so `make signoff` exits 1:
+threads (2 h 6 min). It ended in **SIGNOFF PASS gauze_pdc: 28 passed**,
+and runs/signoff.csv is its figure record. Every check of the project's own
+passed and `make signoff` exited 0. One target is missed and listed in
+signoff/pending:
 
 - the die is 1.952:1 (307.746 x 157.680 um), not the 2:1 outline of the
-  requirements;
-- the registers lie up to 25.6 ps from their mean at FF (24.6 ps at SS),
-  against 25 ps.
+  requirements.
 
 The `--release` bars were not run, because the list of open items is not
-empty. No repeat build of the release commit was run.
+empty. No second clean build of the release commit was run; its stage
+outputs have the digests of rebuild 41's through the route and of run
+balance 7's (the same commit from a copy of rebuild 41's routed build) from
+the balance stage through the views.
 
 Release 1.5 mends two faults of the RTL and tests each of them:
 
@@ -38,67 +40,71 @@ Release 1.5 mends two faults of the RTL and tests each of them:
   shifted enable, write, address and data flops into a table, and a table
   write stopped that way by a pixel reset is answered SLVERR.
 
-The floorplan now takes the cell area of the synthesis at the RTL freeze,
-so the outline stays that of the freeze. A 2:1 die of the same area was
-built twice in this round (rebuilds 37 and 40) and left the routed clock
-tree 38 to 60 ps from its register mean, so it was not kept. The worst
-slacks between `clk_pix` and `clk_ctl` registers are now reported by
-`make crossing-slack`, and the integration notes list them as the clock
-pin offset that the block allows.
+The floorplan takes the cell area of the synthesis at the RTL freeze, so
+the outline stays that of the freeze. A 2:1 die of the same area was built
+twice in this round (rebuilds 37 and 40) and left the routed clock tree 38
+to 60 ps from its register mean, so it was not kept. The clock balance stage
+now also sizes the two level 2 buffers of the H-tree after its other trims,
+which brought the registers within 24.2 ps of their mean at SS and 23.9 ps
+at FF (rebuild 41 of 8b94fd6, the same RTL and placement, had 24.6 and
+25.6 ps). The worst slacks between `clk_pix` and `clk_ctl` registers are
+reported by `make crossing-slack`, and the integration notes list them as
+the clock pin offset that the block allows.
 
 The release record is runs/release_1_5.rst; releases 1.4 to 1.1 are
 recorded in runs/release_1_4.rst, runs/release_1_3.rst,
-runs/release_1_2.rst and runs/release_1_1.rst. Main after 8b94fd6 changes
-records, documents and signoff/pending only; no flow input.
+runs/release_1_2.rst and runs/release_1_1.rst. Main after c6014e2 changes
+records, documents, signoff/pending and the balance stage's stop test
+(scripts/balance_stops_test.tcl) only; no flow input.
 
 ## 2 Targets and results
 
 The table gives the specification's targets against the release run,
-rebuild 41 of commit 8b94fd6. A figure from another run names that run and
+rebuild 42 of commit c6014e2. A figure from another run names that run and
 its commit in its row.
 
-| target | limit | rebuild 41 (8b94fd6) | measured by |
+| target | limit | rebuild 42 (c6014e2) | measured by |
 |---|---|---|---|
 | throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` on the RTL, synthesized and final netlists |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
 | outline | 2:1 at 54% starting utilization | **missed**: die 307.746 x 157.680 um, 1.952:1 (core 1.979:1), 48,525 um2 | scripts/check_floorplan.py, listed in signoff/pending |
-| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +4.4 ps (func mode, `rst_pix_n` port budget; +6,262 ps in shift mode), hold +4.9 ps in both modes | sign-off slack check |
+| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +4.0 ps (func mode, `rst_pix_n` port budget; +6,262 ps in shift mode), hold +5.0 ps in both modes | sign-off slack check |
 | slew | 320 ps | 0 pins over, worst 296 ps at SS | sign-off electrical check |
 | routing | no marker | 0 | sign-off routing check |
 | DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows | sign-off drc check |
 | LVS (metal and vias to every pin) | clean | clean | sign-off |
-| clock insertion delay, latest | at most 350 ps | 322.4 ps at SS, 235.5 ps at FF | scripts/clock_report.tcl, extracted final database |
-| clock skew, registers and macros | within 80 ps | 48.4 ps at SS, 53.3 ps at FF | scripts/clock_report.tcl |
-| registers from their mean arrival | within 25 ps | 24.6 ps at SS, **25.6 ps at FF (missed)** | scripts/clock_report.tcl, listed in signoff/pending |
-| SRAM clock lead | 0 to 30 ps | 16.7 to 23.8 ps at SS, 7.0 to 27.7 ps at FF | scripts/clock_report.tcl |
-| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 9.0 ps at SS, 17.4 ps at FF | scripts/clock_report.tcl |
+| clock insertion delay, latest | at most 350 ps | 320.6 ps at SS, 232.1 ps at FF | scripts/clock_report.tcl, extracted final database |
+| clock skew, registers and macros | within 80 ps | 49.2 ps at SS, 50.0 ps at FF | scripts/clock_report.tcl |
+| registers from their mean arrival | within 25 ps | 24.2 ps at SS, 23.9 ps at FF | scripts/clock_report.tcl |
+| SRAM clock lead | 0 to 30 ps | 15.3 to 25.0 ps at SS, 8.4 to 26.1 ps at FF | scripts/clock_report.tcl |
+| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 7.6 ps at SS, 15.8 ps at FF | scripts/clock_report.tcl |
 | clock slew at register pins, TT | 60 ps | 55.8 ps | sign-off clocks check |
-| port skew at SS | 45.45 ps | 18.1 ps | sign-off clocks check |
+| port skew at SS | 45.45 ps | 16.6 ps | sign-off clocks check |
 | static IR drop per rail | at most 3% | VDD 1.34% at `pd_locator/mask_memory.macro`, VSS 2.34% at `clk_pix_tap_22` | sign-off ir check |
-| power, sustained workload, TT | recorded | 61.18 mW | sign-off power check |
-| Vt mix of placed cells | SLVT at most 35%, RVT at least 30% | SLVT 1.8%, RVT 93.2% | scripts/vt_mix.py |
-| standard-cell leakage at TT, sustained workload | recorded | 61.8 uW (225.0 uW before the recovery) | `make leakage` (doc/leakage.rst) |
+| power, sustained workload, TT | recorded | 61.17 mW | sign-off power check |
+| Vt mix of placed cells | SLVT at most 35%, RVT at least 30% | SLVT 1.8%, RVT 93.1% | scripts/vt_mix.py |
+| standard-cell leakage at TT, sustained workload | recorded | 62.0 uW (224.7 uW before the recovery) | `make leakage` (doc/leakage.rst) |
 | starting utilization | 54% | 54.1% | scripts/utilization.py, floorplan |
 | line and branch coverage | at least 90% | 99.6% and 98.8% | sign-off coverage check |
-| cells | about 48,000 | 49,225 logic cells (52,165 with buffers and ties, 55,359 in the final database without taps and fill) | sign-off size check and the threshold-voltage recovery |
+| cells | about 48,000 | 49,225 logic cells (52,165 with buffers and ties, 55,356 in the final database without taps and fill) | sign-off size check and the threshold-voltage recovery |
 
 ## 3 Status
 
 The specification, the reference model, the RTL at `DISPARITY_CANDIDATES`
 = 7 with its testbench, and the constraints by mode are complete. Every
-check of the signoff command passes on rebuild 41. Of the project's own
-checks these pass:
+check of the signoff command passes on rebuild 42. Every check of the
+project's own passes there:
 
-- the clock insertion delay, the skew and the SRAM clock lead, at SS and
-  FF, and the register spread at SS;
+- the clock insertion delay, the skew, the register spread and the SRAM
+  clock lead, at SS and FF;
 - the scan flush of all eight chains, and the scan exit;
 - the four-state reset;
-- the Vt mix and the utilization.
+- the Vt mix and the utilization;
+- the floorplan, except the die aspect.
 
-signoff/pending lists the two misses, `die` and `clock_spread`, with their
-figures and causes. The register spread at FF is 0.6 ps over its limit. The
-balance stage measured 25.7 ps at FF on its own extraction, and the ECO kept
-every clock wire and clock cell. The specification's floorplan section
+signoff/pending lists the one miss, `die`, with its figures and cause. The
+register spread has 0.8 ps of margin at SS and 1.1 ps at FF, and the ECO
+kept every clock wire and clock cell. The specification's floorplan section
 describes the placement that the flow builds. Each closed item is listed in
 runs/runs.rst, section 2.5.
 
@@ -107,9 +113,12 @@ Records that guide the next change of the design:
 - runs/release_1_5.rst, section 6, gives the 2:1 outline's clock trees and
   what was found of their cause.
 - runs/timing_correlation.rst gives where placed, global-routed and
-  extracted setup part (tables from release 1.4's build).
+  extracted setup part (its tables from rebuild 31; rebuild 42's in
+  runs/timing_correlation_rebuild42_tables.txt).
 - runs/eco_clock_hold.rst gives why the ECO had moved the clock tree and
   how it is now held.
+- runs/clock_balance.rst, section 11, gives the level 2 trim, the trials
+  behind it and how far the balance stage's predictions missed.
 
 Every open point is listed with its cause in runs/runs.rst, section 2.6.
 
