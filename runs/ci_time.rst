@@ -195,3 +195,8 @@ stage) and which adds the level 2 case to ``make check-balance-stops``,
 beside the ECO of rebuild 42 and the sign-off of run balance 7: ``.ci/run``
 in a clean clone with an empty home folder passed in 501 s (8 min 21 s),
 and the new case stopped ``find_tree`` with FLW-0174 as it must.
+
+Run ci 19 repeated it on commit 34af9a3, the release 1.5 record from
+rebuild 42, whose flow inputs are those of c6014e2, alone on the machine:
+``.ci/run`` in a clean clone with an empty home folder passed in 454 s
+(7 min 34 s).
