@@ -12,11 +12,13 @@ views. Each copy sits with its southwest corner beside the clock generator of
 its own sensor receiver. The function and the ports are defined in the
 gauze_pdc block specification and in the gauze_pdc interface document.
 
-These notes describe release 1.5 of the block (commit c6014e2). Its sign-off
-run gave SIGNOFF PASS and every check of the project's own passed, but one
-target is open: the die is 1.952:1, not 2:1. It stands in the sign-off
-configuration's list of open items. The release record holds that run. The figures below name the run that measured them, and the
-table of flow runs lists every run.
+These notes describe release 1.5 of the block (commit c6014e2). Release 1.5
+is not signed off, because the die is 1.952:1 against the 2:1 outline of the
+requirements, a listed miss in the sign-off configuration's list of open
+items. The signoff command gave SIGNOFF PASS (28 passed) in its release run,
+and every other check of the project's own passed. The release record holds
+that run. The figures below name the run that measured them, and the table
+of flow runs lists every run.
 
 2 Outline and placement
 =======================

@@ -830,11 +830,7 @@ flops are swapped for scan flops before placement.
 The height is then rounded to a step of eight rows (2.16 um), and the die
 adds a margin of 2.16 um on every side. The die is therefore 1.952:1
 (307.746 x 157.680 um), not the 2:1 outline of the requirements, and the
-core is 1.979:1. This is a listed miss. A 2:1 die of the same area
-(311.58 x 155.79 um) was built in rebuild 37, but its routed clock tree lay
-60.3 ps from its register mean at SS against 31.1 ps estimated at the clock
-stage, and 38.3 ps after a fix of the level 1 buffer's place in rebuild 40,
-so the outline of release 1.4 was kept.
+core is 1.979:1. This is a listed miss.
 
 The RTL is frozen at commit b67291c, and the outline is fixed from the
 frozen synthesis with the figures below. The measured column comes from the

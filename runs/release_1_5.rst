@@ -5,10 +5,10 @@ Release 1.5 record
 1 Release
 =========
 
-Release 1.5 of gauze_pdc is commit c6014e2. The signoff command signs the
-block off (SIGNOFF PASS), and every check of the project's own passes at SS
-and FF. One target is missed and listed in signoff/pending: the die is
-1.952:1, not 2:1.
+Release 1.5 of gauze_pdc is commit c6014e2. Release 1.5 is not signed off,
+because the die is 1.952:1 against the 2:1 outline of the requirements, a
+miss listed in signoff/pending. The signoff command gave SIGNOFF PASS (28
+passed), and every other check of the project's own passed, at SS and FF.
 
 Commit c6014e2 carries these changes since release 1.4 (commit 277c5b7):
 
@@ -244,7 +244,8 @@ copy of rebuild 41's build folder, from the balance stage through the views.
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
    * - signoff run, own checks and crossing slacks
      - 01:49
-     - SIGNOFF PASS, 28 passed; every own check passes
+     - SIGNOFF PASS, 28 passed; every own check passes except the
+       floorplan check, which reports the listed die miss
 
 5 Tests of the two faults
 =========================

@@ -14,44 +14,27 @@ application processor places it twice (main and ultra-wide camera).
 
 ## 1 Release
 
-Release 1.5 is commit c6014e2. Its release run, rebuild 42, was one
-`make signoff SIGNOFF_ARGS=--record` of that commit from a clean clone on 8
-threads (2 h 6 min). It ended in **SIGNOFF PASS gauze_pdc: 28 passed**,
-and runs/signoff.csv is its figure record. Every check of the project's own
-passed and `make signoff` exited 0. One target is missed and listed in
-signoff/pending:
+Release 1.5 is commit c6014e2. **Release 1.5 is not signed off**, because
+the die is 1.952:1 (307.746 x 157.680 um) against the 2:1 outline of the
+requirements, a miss listed in signoff/pending. The signoff command gave
+**SIGNOFF PASS gauze_pdc: 28 passed** in the release run, and every other
+check of the project's own passed.
 
-- the die is 1.952:1 (307.746 x 157.680 um), not the 2:1 outline of the
-  requirements.
-
-The `--release` bars were not run, because the list of open items is not
-empty. No second clean build of the release commit was run; its stage
-outputs have the digests of rebuild 41's through the route and of run
-balance 7's (the same commit from a copy of rebuild 41's routed build) from
-the balance stage through the views.
-
-Release 1.5 mends two faults of the RTL and tests each of them:
-
-- a read held in the control port no longer overtakes a write whose
-  address and data are both held while the full write response slice stops
-  it, so it no longer returns the value from before that write;
-- every SRAM chip enable is also held low while the pixel reset is
-  asserted, so the first clock after a scan shift no longer writes the
-  shifted enable, write, address and data flops into a table, and a table
-  write stopped that way by a pixel reset is answered SLVERR.
+The release run, rebuild 42, was one `make signoff SIGNOFF_ARGS=--record`
+of c6014e2 from a clean clone on 8 threads (2 h 6 min); it exited 0, and
+runs/signoff.csv is its figure record. The `--release` bars were not run,
+because the list of open items is not empty. No second clean build of the
+release commit was run; its stage outputs have the digests of rebuild 41's
+through the route and of run balance 7's (the same commit from a copy of
+rebuild 41's routed build) from the balance stage through the views.
 
 The floorplan takes the cell area of the synthesis at the RTL freeze, so
-the outline stays that of the freeze. A 2:1 die of the same area was built
-twice in this round (rebuilds 37 and 40) and left the routed clock tree 38
-to 60 ps from its register mean, so it was not kept. The clock balance stage
-now also sizes the two level 2 buffers of the H-tree after its other trims,
-which brought the registers within 24.2 ps of their mean at SS and 23.9 ps
-at FF (rebuild 41 of 8b94fd6, the same RTL and placement, had 24.6 and
-25.6 ps). The worst slacks between `clk_pix` and `clk_ctl` registers are
-reported by `make crossing-slack`, and the integration notes list them as
-the clock pin offset that the block allows.
+the outline is that of the freeze. The worst slacks between `clk_pix` and
+`clk_ctl` registers are reported by `make crossing-slack`, and the
+integration notes list them as the clock pin offset that the block allows.
 
-The release record is runs/release_1_5.rst; releases 1.4 to 1.1 are
+The release record, runs/release_1_5.rst, gives what the release changes
+and the runs behind it; releases 1.4 to 1.1 are
 recorded in runs/release_1_4.rst, runs/release_1_3.rst,
 runs/release_1_2.rst and runs/release_1_1.rst. Main after c6014e2 changes
 records, documents, signoff/pending and the balance stage's stop test
@@ -90,19 +73,21 @@ its commit in its row.
 
 ## 3 Status
 
-The specification, the reference model, the RTL at `DISPARITY_CANDIDATES`
-= 7 with its testbench, and the constraints by mode are complete. Every
-check of the signoff command passes on rebuild 42. Every check of the
-project's own passes there:
+Release 1.5 is not signed off: the die is 1.952:1 against the 2:1 outline
+of the requirements, a listed miss. The specification, the reference model,
+the RTL at `DISPARITY_CANDIDATES` = 7 with its testbench, and the
+constraints by mode are complete. Every check of the signoff command passes
+on rebuild 42. These checks of the project's own pass there:
 
 - the clock insertion delay, the skew, the register spread and the SRAM
   clock lead, at SS and FF;
 - the scan flush of all eight chains, and the scan exit;
 - the four-state reset;
-- the Vt mix and the utilization;
-- the floorplan, except the die aspect.
+- the Vt mix and the utilization.
 
-signoff/pending lists the one miss, `die`, with its figures and cause. The
+The floorplan check (scripts/check_floorplan.py) reports the one miss, the
+die aspect, and signoff/pending lists it as `die` with its figures and
+cause. The
 register spread has 0.8 ps of margin at SS and 1.1 ps at FF, and the ECO
 kept every clock wire and clock cell. The specification's floorplan section
 describes the placement that the flow builds. Each closed item is listed in
