@@ -53,8 +53,19 @@ set row_height  [microns [$site getHeight]]
 # row on the M4 track pitch when it is flush with the core edge
 set core_height [expr {8 * $row_height * round(sqrt($core_area / $aspect) / (8 * $row_height))}]
 set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set die_width   [expr {$core_width + 2 * $die_margin}]
-set die_height  [expr {$core_height + 2 * $die_margin}]
+
+# The die is the 2:1 rectangle, in whole rows, of the area that the core
+# and a margin on every side would take. The core keeps its southwest
+# margin, so tracks and rows fall as before. The east margin takes the
+# extra width and the north margin shrinks, since no pin lies on the north
+# edge and nothing is routed beyond the line-buffer row.
+set margin_area [expr {($core_width + 2 * $die_margin) * ($core_height + 2 * $die_margin)}]
+set die_height  [expr {$row_height * round(sqrt($margin_area / $aspect) / $row_height)}]
+set die_width   [expr {$aspect * $die_height}]
+if {$die_height < $core_height + $die_margin || $die_width < $core_width + 2 * $die_margin} {
+    utl::error FLW 14 [format "die %.3f x %.3f um does not hold the core %.3f x %.3f um" \
+        $die_width $die_height $core_width $core_height]
+}
 
 utl::info FLW 10 [format "cell area %.1f um2 (%.1f um2 at the freeze), macro area %.1f um2" $cell_area $frozen_cell_area $macro_area]
 utl::info FLW 11 [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
