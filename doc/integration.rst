@@ -26,9 +26,10 @@ of flow runs lists every run.
 2.1 Outline
 -----------
 
-The outline is fixed. The core is inset from the die edge by 2.16 um on
-every side, and the pins lie on the die edge. The die is 1.952:1, not the
-2:1 of the requirements (gauze_pdc block specification, section 8.1).
+The outline is fixed and 2:1 (gauze_pdc block specification, section 8.1).
+The core is inset from the die edge by 2.16 um on the west and south edges,
+5.994 um on the east edge and 0.27 um on the north edge. The pins lie on the
+die edge.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ every side, and the pins lie on the die edge. The die is 1.952:1, not the
    * - figure
      - value
    * - die
-     - 307.746 x 157.680 um (48,525 um2)
+     - 311.580 x 155.790 um (48,541 um2)
    * - core
      - 303.426 x 153.360 um, lower left corner at (2.160, 2.160) um
    * - standard-cell rows

@@ -827,10 +827,14 @@ flops are swapped for scan flops before placement.
    width  = sqrt(2 A_core)
    height = width / 2
 
-The height is then rounded to a step of eight rows (2.16 um), and the die
-adds a margin of 2.16 um on every side. The die is therefore 1.952:1
-(307.746 x 157.680 um), not the 2:1 outline of the requirements, and the
-core is 1.979:1. This is a listed miss.
+The height is then rounded to a step of eight rows (2.16 um), so the core is
+303.426 x 153.360 um (1.979:1). With a margin of 2.16 um on every side the
+die would take 48,525 um2. The die is the 2:1 rectangle of that area with its
+height in whole rows, 311.580 x 155.790 um (48,541 um2). The core keeps the
+2.16 um margin on the west and south edges, so rows and tracks lie on the
+same grid from the die origin. The east margin is 5.994 um. The north margin
+is 0.270 um, one row, because no pin lies on the north edge and nothing is
+routed beyond the line-buffer row.
 
 The RTL is frozen at commit b67291c, and the outline is fixed from the
 frozen synthesis with the figures below. The measured column comes from the
@@ -856,7 +860,7 @@ comparison only.
      - 39,484 um2
    * - core width x height
      - ``sqrt(2 A_core)`` x ``sqrt(A_core / 2)``
-     - 303.4 x 153.4 um (die 307.7 x 157.7 um)
+     - 303.4 x 153.4 um (die 311.6 x 155.8 um)
      - 281.0 x 140.5 um
    * - cell band under the macro row
      - ``height - 84.0``
