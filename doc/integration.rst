@@ -12,13 +12,9 @@ views. Each copy sits with its southwest corner beside the clock generator of
 its own sensor receiver. The function and the ports are defined in the
 gauze_pdc block specification and in the gauze_pdc interface document.
 
-These notes describe release 1.5 of the block (commit c6014e2). Release 1.5
-is not signed off, because the die is 1.952:1 against the 2:1 outline of the
-requirements, a listed miss in the sign-off configuration's list of open
-items. The signoff command gave SIGNOFF PASS (28 passed) in its release run,
-and every other check of the project's own passed. The release record holds
-that run. The figures below name the run that measured them, and the table
-of flow runs lists every run.
+These notes describe release 1.6 of the block (commit 648e4d4), which is
+signed off. The release record holds its runs. The figures below name the
+run that measured them, and the table of flow runs lists every run.
 
 2 Outline and placement
 =======================
@@ -141,14 +137,14 @@ because the fakeram Liberty is typical only and the macros have no layout.
      - value
      - run
    * - total, sustained workload, TT
-     - 61.17 mW (about 87 mA on each rail)
-     - rebuild 42 (release 1.5)
+     - 61.42 mW (about 88 mA on each rail)
+     - rebuild 43 (release 1.6)
    * - of which SRAM macros (estimate)
      - 44.9 mW
-     - rebuild 42 (release 1.5)
+     - rebuild 43 (release 1.6)
    * - of which clock network
-     - 6.8 mW
-     - rebuild 42 (release 1.5)
+     - 7.1 mW
+     - rebuild 43 (release 1.6)
    * - SRAM powers counted for IR drop
      - 3.0 mW for each ``fakeram7_256x256``, 1.2 mW for ``fakeram_256x64``,
        0.8 mW for ``fakeram7_128x64``
@@ -176,13 +172,13 @@ The block's measured drop is listed below.
    * - ``VDD``
      - 3% (21 mV at 0.7 V)
      - 1.34%, at ``pd_locator/mask_memory.macro``
-     - rebuild 42 (release 1.5)
+     - rebuild 43 (release 1.6)
    * - ``VSS``
      - 3% (21 mV at 0.7 V)
-     - 2.34%, at ``clk_pix_tap_22``
-     - rebuild 42 (release 1.5)
+     - 2.00%, at ``sram_clock_5_pin``
+     - rebuild 43 (release 1.6)
 
-Both rails of release 1.5 stay within the block's 3%, so the parent's grid
+Both rails of release 1.6 stay within the block's 3%, so the parent's grid
 takes the chip's static budget less 3% on each rail.
 
 5 Clocks
@@ -211,12 +207,12 @@ below.
      - value
      - run
    * - ``clk_ctl`` mean against ``clk_pix`` mean
-     - 7.6 ps at SS, 15.8 ps at FF
-     - rebuild 42 (release 1.5)
+     - 10.2 ps at SS, 2.9 ps at FF
+     - rebuild 43 (release 1.6)
    * - mean clock arrival at the ``clk_pix`` port registers, as the sign-off
        clocks check measures it
-     - 273.2 ps at SS, 192.8 ps at FF
-     - rebuild 42 (release 1.5)
+     - 254.9 ps at SS, 179.2 ps at FF
+     - rebuild 43 (release 1.6)
 
 A ``clk_ctl`` pin edge later than the ``clk_pix`` edge by ``t`` takes ``t``
 from the hold slack of the paths from ``clk_pix`` to ``clk_ctl`` and from the
@@ -225,7 +221,7 @@ does the reverse. The pin offset must stay within the smaller of the two
 slacks in each direction, at each corner. The worst slacks of the register
 paths between the domains are listed below, from the final database and its
 SPEF with the functional constraints, which hold the setup and hold
-uncertainty (scripts/crossing_slack.tcl, run rebuild 42, release 1.5).
+uncertainty (scripts/crossing_slack.tcl, run rebuild 43, release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -236,19 +232,19 @@ uncertainty (scripts/crossing_slack.tcl, run rebuild 42, release 1.5).
      - setup at FF
      - hold at FF
    * - ``clk_pix`` to ``clk_ctl``
-     - 194.7 ps
-     - 42.0 ps
-     - 509.4 ps
-     - 17.7 ps
+     - 261.0 ps
+     - 39.3 ps
+     - 560.3 ps
+     - 8.8 ps
    * - ``clk_ctl`` to ``clk_pix``
-     - 12.6 ps
-     - 87.8 ps
-     - 461.5 ps
-     - 10.6 ps
+     - 13.4 ps
+     - 61.3 ps
+     - 451.0 ps
+     - 10.4 ps
 
-The block therefore allows a ``clk_ctl`` pin edge up to 12.6 ps later than
-the ``clk_pix`` edge (setup of the paths from ``clk_ctl`` to ``clk_pix`` at
-SS) and up to 10.6 ps earlier (hold of the paths from ``clk_ctl`` to
+The block therefore allows a ``clk_ctl`` pin edge up to 8.8 ps later than
+the ``clk_pix`` edge (hold of the paths from ``clk_pix`` to ``clk_ctl`` at
+FF) and up to 10.4 ps earlier (hold of the paths from ``clk_ctl`` to
 ``clk_pix`` at FF). The parent's own clock uncertainty at the pins counts
 within these figures.
 
@@ -258,9 +254,9 @@ within these figures.
 The Liberty views carry the block's insertion delay in their arcs, so the
 parent's clock tree balances each copy at its clock pins against the arcs of
 the views. The insertion delay target of the specification is at most 350 ps
-with 80 ps of skew. In release 1.5 the latest clock arrival was 320.6 ps at
-SS and 232.1 ps at FF, with 49.2 ps and 50.0 ps of skew over registers and
-SRAM clock pins (run rebuild 42, project clock script). A top balanced to the
+with 80 ps of skew. In release 1.6 the latest clock arrival was 295.7 ps at
+SS and 214.1 ps at FF, with 41.0 ps and 38.5 ps of skew over registers and
+SRAM clock pins (run rebuild 43, project clock script). A top balanced to the
 views of an earlier stage would be off by the difference, so the views of the
 final database are used.
 
@@ -293,7 +289,7 @@ interface document, section 5.
 
 Every flop is a scan flop on one of eight chains, stitched by placement
 order. The chain lengths below are those of the final netlist of run
-rebuild 42 (release 1.5), as the project's scan flush traced them.
+rebuild 43 (release 1.6), as the project's scan flush traced them.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +383,7 @@ parent must launch and capture within these budgets at SS.
 The ready inputs pass one mux level before their register, and their input
 delay is that of their interface. Port registers lie within 25 ps of the mean
 register arrival as specified, and the sign-off clocks check measured a port
-skew of 16.6 ps at SS in run rebuild 42 (release 1.5).
+skew of 14.4 ps at SS in run rebuild 43 (release 1.6).
 
 7.2 Shift mode
 --------------

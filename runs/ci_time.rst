@@ -200,3 +200,10 @@ Run ci 19 repeated it on commit 34af9a3, the release 1.5 record from
 rebuild 42, whose flow inputs are those of c6014e2, alone on the machine:
 ``.ci/run`` in a clean clone with an empty home folder passed in 454 s
 (7 min 34 s).
+
+Run ci 20 ran ``.ci/run`` on commit 648e4d4, the release commit of release
+1.6, whose floorplan draws the 2:1 die and whose signoff/pending is empty,
+beside the first stages of rebuild 44 and the leakage runs of rebuild 43:
+``.ci/run`` in a clean clone with an empty home folder passed in 787 s
+(13 min 7 s), and the floorplan check passed the die (``pass  die  die
+311.580 x 155.790 um, aspect 2.0000 against 2.0``).

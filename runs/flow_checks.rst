@@ -131,6 +131,12 @@ The inputs and the lines that the checks printed are listed below.
        stage (eco_clock_hold.rst)
      - ``FAIL  clock tree changed: 1 wires differ, 0 nets missing, 0 extra;
        0 cells differ, 0 gone, 0 new``
+   * - the die against the core (FLW-0014 in flow/gauze_pdc/floorplan.tcl)
+     - the floorplan stage of commit 648e4d4 with a die margin of 0 um, on
+       rebuild 43's netlist, so that the 2:1 die of the core's own area is
+       lower than the 1.979:1 core
+     - ``[ERROR FLW-0014] die 305.100 x 152.550 um does not hold the core
+       303.426 x 153.360 um``
    * - the ECO's routed-again set (FLW-0168 in flow/eco.tcl)
      - the routed-again set of commit 5920999, which routes every net of a
        reconnected cell (run trace 1, from rebuild 31's 5_balance.odb)
@@ -143,9 +149,10 @@ in ``scripts/check_floorplan.py`` rejects its bad case in
 orientation, a stream pin on the wrong edge, a non-scan flop, a broken chain
 and supply pins off M9. Its die check fails on that case (``FAIL  die  die
 313.362 x 159.840 um, aspect 1.9605 against 2.0``) and on rebuild 39's placed
-design (aspect 1.9541) when no open-item list is given. With signoff/pending,
-which lists ``die``, both report ``MISS`` there instead, and the bad case
-still fails on its other 17 faults.
+design (aspect 1.9541) when no open-item list is given. With an open-item
+list that names ``die``, both report ``MISS`` there instead, and the bad
+case still fails on its other 17 faults. On rebuild 43's placed design
+(2:1 die) the die check passes.
 
 ``make check-scan-exit`` first runs scripts/scan_exit.sh on an RTL copy whose
 SRAM wrappers hold the chip enable low in the shift only

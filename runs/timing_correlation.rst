@@ -110,6 +110,16 @@ balanced and +5.0 ps final; the sign-off slack check of the same run read
 +4.0 ps (``rst_pix_n`` to ``control/_3956_/D``). The final view and the
 sign-off were not compared endpoint by endpoint in that run.
 
+``make timing-correlation CORRELATION_RUN="rebuild 43"`` on the build
+folder of rebuild 43 (commit 2b3a698, the flow of release 1.6) wrote
+runs/timing_correlation_rebuild43_tables.txt. Its worst setup slack at SS
+is +2.4 ps placed, -3.0 ps after the clock stage, -11.1 ps after the global
+route, -17.1 ps routed, -23.4 ps balanced and +5.0 ps final. The final view
+was compared endpoint by endpoint with the setup slacks of the same run's
+timing/func/SS/sta.tsv: the 20 worst endpoints of either list, 20 in all,
+agree to 0.005 ps (``window/_3824_/D`` +5.00 ps, ``gain_grid/_31739_/D``
++5.03 ps, ``disparity/_16917_/D`` +5.04 ps, ...).
+
 Derates, the SPEF corner, clock reconvergence credit and the macro derate
 needed no change: both read the same SDC with its derates, at SS alone.
 Register-to-register paths did not move with the change; only paths that

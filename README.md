@@ -14,92 +14,83 @@ application processor places it twice (main and ultra-wide camera).
 
 ## 1 Release
 
-Release 1.5 is commit c6014e2. **Release 1.5 is not signed off**, because
-the die is 1.952:1 (307.746 x 157.680 um) against the 2:1 outline of the
-requirements, a miss listed in signoff/pending. The signoff command gave
-**SIGNOFF PASS gauze_pdc: 28 passed** in the release run, and every other
-check of the project's own passed.
-
-The release run, rebuild 42, was one `make signoff SIGNOFF_ARGS=--record`
-of c6014e2 from a clean clone on 8 threads (2 h 6 min); it exited 0, and
-runs/signoff.csv is its figure record. The `--release` bars were not run,
-because the list of open items is not empty. No second clean build of the
-release commit was run; its stage outputs have the digests of rebuild 41's
-through the route and of run balance 7's (the same commit from a copy of
-rebuild 41's routed build) from the balance stage through the views.
+Release 1.6 is commit 648e4d4, and it is signed off. Its release run,
+rebuild 43, was one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+of commit 2b3a698, whose flow inputs are those of 648e4d4, on 8 threads
+(2 h 10 min). It ended in **SIGNOFF PASS gauze_pdc: 28 passed**, every check
+of the project's own passed, and runs/signoff.csv is its figure record.
+`signoff run --release` on its build folder from a checkout of 648e4d4,
+whose signoff/pending is empty, then ended in **SIGNOFF PASS gauze_pdc: 29
+passed**, its record check comparing the figures with runs/signoff.csv.
 
 The floorplan takes the cell area of the synthesis at the RTL freeze, so
-the outline is that of the freeze. The worst slacks between `clk_pix` and
+the core and the die area are those of the freeze, and the die is the 2:1
+rectangle of that area (block specification, section 8.1). The worst slacks between `clk_pix` and
 `clk_ctl` registers are reported by `make crossing-slack`, and the
 integration notes list them as the clock pin offset that the block allows.
 
-The release record, runs/release_1_5.rst, gives what the release changes
-and the runs behind it; releases 1.4 to 1.1 are
-recorded in runs/release_1_4.rst, runs/release_1_3.rst,
-runs/release_1_2.rst and runs/release_1_1.rst. Main after c6014e2 changes
-records, documents, signoff/pending and the balance stage's stop test
-(scripts/balance_stops_test.tcl) only; no flow input.
+The release record, runs/release_1_6.rst, gives what the release changes
+and the runs behind it; releases 1.5 to 1.1 are recorded in
+runs/release_1_5.rst to runs/release_1_1.rst. Main after 648e4d4 changes
+records and documents only; no flow input.
 
 ## 2 Targets and results
 
-The table gives the specification's targets against the release run,
-rebuild 42 of commit c6014e2. A figure from another run names that run and
-its commit in its row.
+The table gives the specification's targets against rebuild 43 of commit
+2b3a698. A figure from another run names that run and its commit in its
+row.
 
-| target | limit | rebuild 42 (c6014e2) | measured by |
+| target | limit | rebuild 43 (2b3a698) | measured by |
 |---|---|---|---|
 | throughput, one 8,192-pixel line | 4,096 clocks | 4,096 | bench `workload` on the RTL, synthesized and final netlists |
 | latency beyond two line periods | at most 64 clocks | 37 | bench `workload` |
-| outline | 2:1 at 54% starting utilization | **missed**: die 307.746 x 157.680 um, 1.952:1 (core 1.979:1), 48,525 um2 | scripts/check_floorplan.py, listed in signoff/pending |
-| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +4.0 ps (func mode, `rst_pix_n` port budget; +6,262 ps in shift mode), hold +5.0 ps in both modes | sign-off slack check |
-| slew | 320 ps | 0 pins over, worst 296 ps at SS | sign-off electrical check |
+| outline | 2:1 at 54% starting utilization | die 311.580 x 155.790 um, 2.000:1 (core 1.979:1), 48,541 um2 | scripts/check_floorplan.py and the sign-off goals |
+| setup at SS (0.63 V, 100 C, 909 ps) and hold at FF | 0 | setup +5.0 ps (func mode; +6,313 ps in shift mode), hold +5.0 ps in both modes | sign-off slack check |
+| slew | 320 ps | 0 pins over, worst 293 ps at SS | sign-off electrical check |
 | routing | no marker | 0 | sign-off routing check |
-| DRC beyond the rules stock blocks break | none | 0 on the deck's 100 windows | sign-off drc check |
+| DRC beyond the rules stock blocks break | none | 0 on the deck's 103 windows | sign-off drc check |
 | LVS (metal and vias to every pin) | clean | clean | sign-off |
-| clock insertion delay, latest | at most 350 ps | 320.6 ps at SS, 232.1 ps at FF | scripts/clock_report.tcl, extracted final database |
-| clock skew, registers and macros | within 80 ps | 49.2 ps at SS, 50.0 ps at FF | scripts/clock_report.tcl |
-| registers from their mean arrival | within 25 ps | 24.2 ps at SS, 23.9 ps at FF | scripts/clock_report.tcl |
-| SRAM clock lead | 0 to 30 ps | 15.3 to 25.0 ps at SS, 8.4 to 26.1 ps at FF | scripts/clock_report.tcl |
-| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 7.6 ps at SS, 15.8 ps at FF | scripts/clock_report.tcl |
-| clock slew at register pins, TT | 60 ps | 55.8 ps | sign-off clocks check |
-| port skew at SS | 45.45 ps | 16.6 ps | sign-off clocks check |
-| static IR drop per rail | at most 3% | VDD 1.34% at `pd_locator/mask_memory.macro`, VSS 2.34% at `clk_pix_tap_22` | sign-off ir check |
-| power, sustained workload, TT | recorded | 61.17 mW | sign-off power check |
-| Vt mix of placed cells | SLVT at most 35%, RVT at least 30% | SLVT 1.8%, RVT 93.1% | scripts/vt_mix.py |
-| standard-cell leakage at TT, sustained workload | recorded | 62.0 uW (224.7 uW before the recovery) | `make leakage` (doc/leakage.rst) |
+| clock insertion delay, latest | at most 350 ps | 295.7 ps at SS, 214.1 ps at FF | scripts/clock_report.tcl, extracted final database |
+| clock skew, registers and macros | within 80 ps | 41.0 ps at SS, 38.5 ps at FF | scripts/clock_report.tcl |
+| registers from their mean arrival | within 25 ps | 18.4 ps at SS, 20.0 ps at FF | scripts/clock_report.tcl |
+| SRAM clock lead | 0 to 30 ps | 14.7 to 22.5 ps at SS, 4.8 to 18.4 ps at FF | scripts/clock_report.tcl |
+| `clk_ctl` mean against `clk_pix` mean | within 30 ps | 10.2 ps at SS, 2.9 ps at FF | scripts/clock_report.tcl |
+| clock slew at register pins, TT | 60 ps | 45.5 ps | sign-off clocks check |
+| port skew at SS | 45.45 ps | 14.4 ps | sign-off clocks check |
+| static IR drop per rail | at most 3% | VDD 1.34% at `pd_locator/mask_memory.macro`, VSS 2.00% at `sram_clock_5_pin` | sign-off ir check |
+| power, sustained workload, TT | recorded | 61.42 mW | sign-off power check |
+| Vt mix of placed cells | SLVT at most 35%, RVT at least 30% | SLVT 1.8%, RVT 93.3% | scripts/vt_mix.py |
+| standard-cell leakage at TT, sustained workload | recorded | 63.3 uW (222.4 uW before the recovery) | `make leakage` (doc/leakage.rst) |
 | starting utilization | 54% | 54.1% | scripts/utilization.py, floorplan |
 | line and branch coverage | at least 90% | 99.6% and 98.8% | sign-off coverage check |
-| cells | about 48,000 | 49,225 logic cells (52,165 with buffers and ties, 55,356 in the final database without taps and fill) | sign-off size check and the threshold-voltage recovery |
+| cells | about 48,000 | 49,225 logic cells (52,165 with buffers and ties, 55,404 in the final database without taps and fill) | sign-off size check and the final database |
 
 ## 3 Status
 
-Release 1.5 is not signed off: the die is 1.952:1 against the 2:1 outline
-of the requirements, a listed miss. The specification, the reference model,
-the RTL at `DISPARITY_CANDIDATES` = 7 with its testbench, and the
-constraints by mode are complete. Every check of the signoff command passes
-on rebuild 42. These checks of the project's own pass there:
+Release 1.6 is signed off. The specification, the reference model, the RTL
+at `DISPARITY_CANDIDATES` = 7 with its testbench, and the constraints by
+mode are complete. Every check of the signoff command passes on rebuild 43,
+also with the release bars. Every check of the project's own passes there:
 
 - the clock insertion delay, the skew, the register spread and the SRAM
   clock lead, at SS and FF;
+- the floorplan and scan targets, the 2:1 die among them;
 - the scan flush of all eight chains, and the scan exit;
 - the four-state reset;
 - the Vt mix and the utilization.
 
-The floorplan check (scripts/check_floorplan.py) reports the one miss, the
-die aspect, and signoff/pending lists it as `die` with its figures and
-cause. The
-register spread has 0.8 ps of margin at SS and 1.1 ps at FF, and the ECO
-kept every clock wire and clock cell. The specification's floorplan section
-describes the placement that the flow builds. Each closed item is listed in
-runs/runs.rst, section 2.5.
+signoff/pending is empty. The register spread has 6.6 ps of margin at SS
+and 5.0 ps at FF, and the ECO kept every clock wire and clock cell. The
+specification's floorplan section describes the placement that the flow
+builds. Each closed item is listed in runs/runs.rst, section 2.5.
 
 Records that guide the next change of the design:
 
-- runs/release_1_5.rst, section 6, gives the 2:1 outline's clock trees and
-  what was found of their cause.
+- runs/release_1_6.rst, section 5, gives the 2:1 outline and how its clock
+  tree compares with release 1.5's.
 - runs/timing_correlation.rst gives where placed, global-routed and
-  extracted setup part (its tables from rebuild 31; rebuild 42's in
-  runs/timing_correlation_rebuild42_tables.txt).
+  extracted setup part (its tables from rebuild 31; rebuild 43's in
+  runs/timing_correlation_rebuild43_tables.txt).
 - runs/eco_clock_hold.rst gives why the ECO had moved the clock tree and
   how it is now held.
 - runs/clock_balance.rst, section 11, gives the level 2 trim, the trials
