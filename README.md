@@ -31,7 +31,9 @@ integration notes list them as the clock pin offset that the block allows.
 
 The release record, runs/release_1_6.rst, gives what the release changes
 and the runs behind it; releases 1.5 to 1.1 are recorded in
-runs/release_1_5.rst to runs/release_1_1.rst. Main after 648e4d4 changes
+runs/release_1_5.rst to runs/release_1_1.rst. Release 1.5 (commit
+c6014e2) is not signed off, because its die was 1.952:1 against the 2:1
+outline, a listed miss. Main after 648e4d4 changes
 records and documents only; no flow input.
 
 ## 2 Targets and results
