@@ -207,3 +207,8 @@ beside the first stages of rebuild 44 and the leakage runs of rebuild 43:
 ``.ci/run`` in a clean clone with an empty home folder passed in 787 s
 (13 min 7 s), and the floorplan check passed the die (``pass  die  die
 311.580 x 155.790 um, aspect 2.0000 against 2.0``).
+
+Run ci 21 repeated it on commit 6fa3edb, the release 1.6 record, whose flow
+inputs are those of 648e4d4, beside the route and balance stages of
+rebuild 44: ``.ci/run`` in a clean clone with an empty home folder passed
+in 711 s (11 min 51 s).

@@ -21,21 +21,34 @@ since release 1.5 (commit c6014e2):
   (block specification, section 8.1). The floorplan stops with FLW-0014
   when the die would not hold the core.
 
-The release run is rebuild 43. It was a clean clone of commit 2b3a698
-beside the project, with an empty build folder, and one uninterrupted
-``make signoff SIGNOFF_ARGS=--record`` on 8 threads, from 02:57 to 05:07 on
-2026-12-24 (2 h 10 min). runs/signoff.csv is the figure record that it
-wrote. Commit 648e4d4 differs from 2b3a698 in documents, runs/signoff.csv,
-the layout pictures and signoff/pending, which it empties; no flow input
-changed. ``signoff run --release`` then ran on rebuild 43's build folder
-from a checkout of 648e4d4 on 4 threads (run release check 1, 05:12 to
-05:38) and gave SIGNOFF PASS with 29 checks passed, among them the record
-check, which compared 16 figures with runs/signoff.csv.
+Rebuild 43 was a clean clone of commit 2b3a698 beside the project, with an
+empty build folder, and one uninterrupted ``make signoff
+SIGNOFF_ARGS=--record`` on 8 threads, from 02:57 to 05:07 on 2026-12-24
+(2 h 10 min). runs/signoff.csv is the figure record that it wrote. Commit
+648e4d4 differs from 2b3a698 in documents, runs/signoff.csv, the layout
+pictures and signoff/pending, which it empties; no flow input changed.
+``signoff run --release`` then ran on rebuild 43's build folder from a
+checkout of 648e4d4 on 4 threads (run release check 1, 05:12 to 05:38) and
+gave SIGNOFF PASS with 29 checks passed, among them the record check, which
+compared 16 figures with runs/signoff.csv.
+
+The release run is rebuild 44, a clean clone of commit 648e4d4 with an
+empty build folder and one uninterrupted ``make signoff
+SIGNOFF_ARGS=--release`` on 8 threads, from 05:07 to 07:24 on 2026-12-24
+(2 h 17 min), beside the leakage runs, clock tables and timing correlation
+of rebuild 43 and CI runs ci 20 and 21. It gave SIGNOFF PASS with 29
+checks passed, the record check among them, every own check passed with
+the figures of rebuild 43, and ``make signoff`` exited 0. Every stage
+output of rebuilds 43 and 44, from synthesis through the views, has the
+same digest (``EQUAL   synth floorplan place cts route balance eco vt final
+gds views``), and the layout pictures it drew equal the committed ones.
+The figures below are rebuild 43's and hold for both.
 
 2 Verdict
 =========
 
-The sign-off's verdict lines of the release run and of the release bars:
+The sign-off's verdict lines of rebuild 43 and of the release run, rebuild
+44, with the release bars:
 
 ::
 
@@ -181,7 +194,8 @@ with the sign-off's own timing reports.
 ====================
 
 The stages of rebuild 43 ended at the times below (file times of their
-outputs, 2026-12-24). Nothing else ran beside it.
+outputs, 2026-12-24). Nothing else ran beside it. Rebuild 44's stages
+gave the same outputs.
 
 .. list-table::
    :header-rows: 1

@@ -15,13 +15,14 @@ application processor places it twice (main and ultra-wide camera).
 ## 1 Release
 
 Release 1.6 is commit 648e4d4, and it is signed off. Its release run,
-rebuild 43, was one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-of commit 2b3a698, whose flow inputs are those of 648e4d4, on 8 threads
-(2 h 10 min). It ended in **SIGNOFF PASS gauze_pdc: 28 passed**, every check
-of the project's own passed, and runs/signoff.csv is its figure record.
-`signoff run --release` on its build folder from a checkout of 648e4d4,
-whose signoff/pending is empty, then ended in **SIGNOFF PASS gauze_pdc: 29
-passed**, its record check comparing the figures with runs/signoff.csv.
+rebuild 44, was one `make signoff SIGNOFF_ARGS=--release` of that commit
+from a clean clone on 8 threads (2 h 17 min). It ended in **SIGNOFF PASS
+gauze_pdc: 29 passed** with the release bars, every check of the project's
+own passed, and signoff/pending is empty. Its record check compared the
+figures with runs/signoff.csv, which rebuild 43 wrote: a clean clone of
+commit 2b3a698, whose flow inputs are those of 648e4d4, with `make signoff
+SIGNOFF_ARGS=--record` (SIGNOFF PASS, 28 passed). Every stage output of the
+two rebuilds, from synthesis through the views, has the same digest.
 
 The floorplan takes the cell area of the synthesis at the RTL freeze, so
 the core and the die area are those of the freeze, and the die is the 2:1
@@ -39,7 +40,8 @@ records and documents only; no flow input.
 ## 2 Targets and results
 
 The table gives the specification's targets against rebuild 43 of commit
-2b3a698. A figure from another run names that run and its commit in its
+2b3a698, whose stage outputs equal those of the release run, rebuild 44 of
+648e4d4. A figure from another run names that run and its commit in its
 row.
 
 | target | limit | rebuild 43 (2b3a698) | measured by |
@@ -71,8 +73,9 @@ row.
 
 Release 1.6 is signed off. The specification, the reference model, the RTL
 at `DISPARITY_CANDIDATES` = 7 with its testbench, and the constraints by
-mode are complete. Every check of the signoff command passes on rebuild 43,
-also with the release bars. Every check of the project's own passes there:
+mode are complete. Every check of the signoff command passes on rebuilds 43
+and 44, with the release bars on rebuild 44. Every check of the project's
+own passes there:
 
 - the clock insertion delay, the skew, the register spread and the SRAM
   clock lead, at SS and FF;
